@@ -1,0 +1,586 @@
+// ----------------------------------------------------------------
+// gamut_matcher.sv    Tetrahedral 3D LUT on eight node banks
+// ----------------------------------------------------------------
+
+module gamut_matcher (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_en,
+  input  logic        advance,
+
+  input  logic        s12_valid,
+  input  logic        s12_sof,
+  input  logic        s12_eol,
+  input  logic [35:0] s12_rgb,
+  input  logic        s12_tsel,
+
+  output logic        s19_valid,
+  output logic        s19_sof,
+  output logic        s19_eol,
+  output logic [29:0] s19_rgb,
+
+  input  logic        tbl_req,
+  input  logic        tbl_we,
+  input  logic        tbl_table,
+  input  logic [9:0]  tbl_node,
+  input  logic [1:0]  tbl_ch,
+  input  logic [15:0] tbl_wdata,
+  output logic        tbl_gnt,
+  output logic [15:0] tbl_rdata,
+  output logic        busy
+);
+
+  // ----------------------------------------------------------------
+  // Stage flags
+  // ----------------------------------------------------------------
+
+  logic [19:13] valid;
+  logic [19:13] sof;
+  logic [19:13] eol;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+      sof   <= '0;
+      eol   <= '0;
+    end else if (advance) begin
+      valid <= {valid[18:13], s12_valid};
+      sof   <= {sof[18:13], s12_sof};
+      eol   <= {eol[18:13], s12_eol};
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Stage clock gates
+  // ----------------------------------------------------------------
+
+  logic [19:13] stage_enable;
+  logic [19:13] gclk;
+
+  assign stage_enable = {7{advance}} & {valid[18:13], s12_valid};
+
+  for (genvar k = 13; k <= 19; k++) begin : g_stage_gate
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (stage_enable[k]),
+      .test_en (test_en),
+      .gclk    (gclk[k])
+    );
+  end
+
+  // ----------------------------------------------------------------
+  // Stage 12 work: lattice cell, tetrahedron, bank addresses
+  // ----------------------------------------------------------------
+
+  logic [2:0] index_red;
+  logic [2:0] index_green;
+  logic [2:0] index_blue;
+  logic [8:0] frac_red;
+  logic [8:0] frac_green;
+  logic [8:0] frac_blue;
+
+  assign index_red   = s12_rgb[11:9];
+  assign index_green = s12_rgb[23:21];
+  assign index_blue  = s12_rgb[35:33];
+  assign frac_red    = s12_rgb[8:0];
+  assign frac_green  = s12_rgb[20:12];
+  assign frac_blue   = s12_rgb[32:24];
+
+  // axis order, ties resolved R before G before B
+  logic red_ge_green;
+  logic red_ge_blue;
+  logic green_ge_blue;
+  logic [2:0] axis_first;
+  logic [2:0] axis_last;
+  logic [2:0] axis_middle;
+
+  assign red_ge_green  = frac_red >= frac_green;
+  assign red_ge_blue   = frac_red >= frac_blue;
+  assign green_ge_blue = frac_green >= frac_blue;
+
+  assign axis_first[0] = red_ge_green & red_ge_blue;
+  assign axis_first[1] = ~red_ge_green & green_ge_blue;
+  assign axis_first[2] = ~red_ge_blue & ~green_ge_blue;
+  assign axis_last[0]  = ~red_ge_green & ~red_ge_blue;
+  assign axis_last[1]  = red_ge_green & ~green_ge_blue;
+  assign axis_last[2]  = red_ge_blue & green_ge_blue;
+  assign axis_middle   = ~(axis_first | axis_last);
+
+  logic [26:0] frac_sorted;
+
+  always_comb begin
+    frac_sorted = '0;
+    for (int a = 0; a < 3; a++) begin
+      logic [2:0] axis;
+      case (a)
+        0:       axis = axis_first;
+        1:       axis = axis_middle;
+        default: axis = axis_last;
+      endcase
+      frac_sorted[9*a +: 9] = ({9{axis[0]}} & frac_red) |
+                              ({9{axis[1]}} & frac_green) |
+                              ({9{axis[2]}} & frac_blue);
+    end
+  end
+
+  // Bank = node parity. The four vertices differ from V0 in none, the
+  // first axis, all but the last axis and all axes, in that order.
+  logic [2:0]  cell_parity;
+  logic [11:0] vertex_bank;
+  logic [7:0]  bank_used;
+
+  assign cell_parity = {index_blue[0], index_green[0], index_red[0]};
+
+  assign vertex_bank[2:0]  = cell_parity;
+  assign vertex_bank[5:3]  = cell_parity ^ axis_first;
+  assign vertex_bank[8:6]  = cell_parity ^ ~axis_last;
+  assign vertex_bank[11:9] = ~cell_parity;
+
+  always_comb begin
+    bank_used = '0;
+    for (int v = 0; v < 4; v++) begin
+      bank_used[vertex_bank[3*v +: 3]] = 1'b1;
+    end
+  end
+
+  // Every bank holds the one cube corner of its parity, so its address
+  // does not depend on the tetrahedron.
+  logic [63:0] bank_addr;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [2:0] corner;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [3:0] node_red;
+      logic [3:0] node_green;
+      logic [3:0] node_blue;
+      /* verilator lint_on UNUSEDSIGNAL */
+      logic [6:0] offset;
+      corner     = b[2:0] ^ cell_parity;
+      node_red   = {1'b0, index_red} + {3'd0, corner[0]};
+      node_green = {1'b0, index_green} + {3'd0, corner[1]};
+      node_blue  = {1'b0, index_blue} + {3'd0, corner[2]};
+      offset     = node_red[3:1] * 5'd25 + node_green[3:1] * 3'd5 + {4'd0, node_blue[3:1]};
+      bank_addr[8*b +: 8] = {s12_tsel, offset};
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Stage 13: bank addresses, stage 14: LUT bank read
+  // ----------------------------------------------------------------
+
+  logic [63:0] s13_addr;
+  logic [7:0]  s13_used;
+  logic [11:0] s13_vertex_bank;
+  logic [26:0] s13_frac;
+
+  always_ff @(posedge gclk[13]) begin
+    s13_addr        <= bank_addr;
+    s13_used        <= bank_used;
+    s13_vertex_bank <= vertex_bank;
+    s13_frac        <= frac_sorted;
+  end
+
+  logic [7:0]  pixel_read;
+  logic        pixel_waits;
+
+  assign pixel_read  = {8{valid[13] & advance}} & s13_used;
+  assign pixel_waits = valid[14] & ~advance;
+
+  logic [7:0]  s14_used;
+  logic [11:0] s14_vertex_bank;
+  logic [26:0] s14_frac;
+  logic [7:0]  s15_used;
+  logic [11:0] s15_vertex_bank;
+  logic [26:0] s15_frac;
+
+  always_ff @(posedge gclk[14]) begin
+    s14_used        <= s13_used;
+    s14_vertex_bank <= s13_vertex_bank;
+    s14_frac        <= s13_frac;
+  end
+
+  // ----------------------------------------------------------------
+  // Table port
+  // ----------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    TABLE_IDLE,
+    TABLE_SPLIT,
+    TABLE_ACCESS,
+    TABLE_CAPTURE
+  } table_state_t;
+
+  table_state_t table_state;
+
+  logic [3:0]  split_red;
+  logic [6:0]  split_rest;
+  logic [2:0]  table_bank;
+  logic [7:0]  table_addr;
+  logic [1:0]  table_field;
+  logic        bank_free;
+  logic        capture_safe;
+  logic        table_access;
+  logic        table_capture;
+  logic [7:0]  table_select;
+
+  // node = r*81 + g*9 + b, split by reciprocal multiplies exact over 0..728
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [19:0] red_scaled;
+  logic [12:0] green_scaled;
+  logic [9:0]  red_part;
+  logic [6:0]  green_part;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]  split_green;
+  logic [3:0]  split_blue;
+  logic [6:0]  table_offset;
+
+  assign red_scaled   = tbl_node * 10'd810;
+  assign red_part     = red_scaled[19:16] * 7'd81;
+  assign green_scaled = split_rest * 6'd57;
+  assign split_green  = green_scaled[12:9];
+  assign green_part   = split_green * 4'd9;
+  assign split_blue   = split_rest[3:0] - green_part[3:0];
+  assign table_offset = split_red[3:1] * 5'd25 + split_green[3:1] * 3'd5 + {4'd0, split_blue[3:1]};
+
+  always_ff @(posedge clk) begin
+    if (table_state == TABLE_IDLE) begin
+      split_red  <= red_scaled[19:16];
+      split_rest <= tbl_node[6:0] - red_part[6:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_state == TABLE_SPLIT) begin
+      table_bank  <= {split_blue[0], split_green[0], split_red[0]};
+      table_addr  <= {tbl_table, table_offset};
+      table_field <= tbl_ch;
+    end
+  end
+
+  assign bank_free     = ~pixel_read[table_bank] & ~pixel_waits;
+  assign capture_safe  = advance | ~valid[15] | ~s15_used[table_bank];
+  assign table_access  = (table_state == TABLE_ACCESS) & tbl_req & bank_free;
+  assign table_capture = (table_state == TABLE_CAPTURE) & tbl_req & capture_safe;
+  assign table_select  = 8'd1 << table_bank;
+  assign tbl_gnt       = (table_access & tbl_we) | table_capture;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_state <= TABLE_IDLE;
+    end else begin
+      case (table_state)
+        TABLE_IDLE: begin
+          if (tbl_req) begin
+            table_state <= TABLE_SPLIT;
+          end
+        end
+        TABLE_SPLIT: begin
+          table_state <= TABLE_ACCESS;
+        end
+        TABLE_ACCESS: begin
+          if (!tbl_req) begin
+            table_state <= TABLE_IDLE;
+          end else if (table_access && tbl_we) begin
+            table_state <= TABLE_IDLE;
+          end else if (table_access) begin
+            table_state <= TABLE_CAPTURE;
+          end
+        end
+        TABLE_CAPTURE: begin
+          if (!tbl_req || capture_safe) begin
+            table_state <= TABLE_IDLE;
+          end
+        end
+        default: begin
+          table_state <= TABLE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // LUT banks
+  // ----------------------------------------------------------------
+
+  logic [47:0]  field_mask;
+  logic [383:0] bank_rdata;
+
+  always_comb begin
+    case (table_field)
+      2'd0:    field_mask = 48'h0000_0000_FFFF;
+      2'd1:    field_mask = 48'h0000_FFFF_0000;
+      2'd2:    field_mask = 48'hFFFF_0000_0000;
+      default: field_mask = 48'h0000_0000_0000;
+    endcase
+  end
+
+  logic [7:0]  bank_enable;
+  logic [7:0]  bank_write;
+  logic [63:0] bank_address;
+  logic [47:0] bank_wmask;
+  logic [47:0] bank_wdata;
+
+  assign bank_enable = pixel_read | ({8{table_access}} & table_select);
+  assign bank_write  = {8{table_access & tbl_we}} & table_select;
+  assign bank_wmask  = tbl_we ? field_mask : {48{1'b1}};
+  assign bank_wdata  = {3{tbl_wdata}};
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      if (pixel_read[b]) begin
+        bank_address[8*b +: 8] = s13_addr[8*b +: 8];
+      end else begin
+        bank_address[8*b +: 8] = table_addr;
+      end
+    end
+  end
+
+  sram_256x48 u_lut_bank0 (
+    .clk   (clk),
+    .en    (bank_enable[0]),
+    .we    (bank_write[0]),
+    .addr  (bank_address[7:0]),
+    .wdata (bank_wdata),
+    .wmask (bank_wmask),
+    .rdata (bank_rdata[47:0])
+  );
+
+  sram_256x48 u_lut_bank1 (
+    .clk   (clk),
+    .en    (bank_enable[1]),
+    .we    (bank_write[1]),
+    .addr  (bank_address[15:8]),
+    .wdata (bank_wdata),
+    .wmask (bank_wmask),
+    .rdata (bank_rdata[95:48])
+  );
+
+  sram_256x48 u_lut_bank2 (
+    .clk   (clk),
+    .en    (bank_enable[2]),
+    .we    (bank_write[2]),
+    .addr  (bank_address[23:16]),
+    .wdata (bank_wdata),
+    .wmask (bank_wmask),
+    .rdata (bank_rdata[143:96])
+  );
+
+  sram_256x48 u_lut_bank3 (
+    .clk   (clk),
+    .en    (bank_enable[3]),
+    .we    (bank_write[3]),
+    .addr  (bank_address[31:24]),
+    .wdata (bank_wdata),
+    .wmask (bank_wmask),
+    .rdata (bank_rdata[191:144])
+  );
+
+  sram_256x48 u_lut_bank4 (
+    .clk   (clk),
+    .en    (bank_enable[4]),
+    .we    (bank_write[4]),
+    .addr  (bank_address[39:32]),
+    .wdata (bank_wdata),
+    .wmask (bank_wmask),
+    .rdata (bank_rdata[239:192])
+  );
+
+  sram_256x48 u_lut_bank5 (
+    .clk   (clk),
+    .en    (bank_enable[5]),
+    .we    (bank_write[5]),
+    .addr  (bank_address[47:40]),
+    .wdata (bank_wdata),
+    .wmask (bank_wmask),
+    .rdata (bank_rdata[287:240])
+  );
+
+  sram_256x48 u_lut_bank6 (
+    .clk   (clk),
+    .en    (bank_enable[6]),
+    .we    (bank_write[6]),
+    .addr  (bank_address[55:48]),
+    .wdata (bank_wdata),
+    .wmask (bank_wmask),
+    .rdata (bank_rdata[335:288])
+  );
+
+  sram_256x48 u_lut_bank7 (
+    .clk   (clk),
+    .en    (bank_enable[7]),
+    .we    (bank_write[7]),
+    .addr  (bank_address[63:56]),
+    .wdata (bank_wdata),
+    .wmask (bank_wmask),
+    .rdata (bank_rdata[383:336])
+  );
+
+  // ----------------------------------------------------------------
+  // Stage 15: capture beside the banks
+  // ----------------------------------------------------------------
+
+  // Each bank has its own capture gate. A bank loads for the pixel that
+  // read it, or for a table read once no stalled pixel still needs it.
+  logic [7:0]   capture_enable;
+  logic [7:0]   capture_clk;
+  logic [383:0] s15_word;
+
+  assign capture_enable = ({8{advance & valid[14]}} & s14_used) |
+                          ({8{table_capture}} & table_select);
+
+  for (genvar b = 0; b < 8; b++) begin : g_capture
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (capture_enable[b]),
+      .test_en (test_en),
+      .gclk    (capture_clk[b])
+    );
+
+    logic [47:0] captured;
+
+    always_ff @(posedge capture_clk[b]) begin
+      captured <= bank_rdata[48*b +: 48];
+    end
+
+    assign s15_word[48*b +: 48] = captured;
+  end
+
+  always_ff @(posedge gclk[15]) begin
+    s15_used        <= s14_used;
+    s15_vertex_bank <= s14_vertex_bank;
+    s15_frac        <= s14_frac;
+  end
+
+  logic [47:0] table_word;
+
+  assign table_word = s15_word[48*table_bank +: 48];
+  assign tbl_rdata  = (table_field == 2'd3) ? 16'd0 : table_word[16*table_field +: 16];
+
+  // ----------------------------------------------------------------
+  // Stage 15 work: bank to vertex steering
+  // ----------------------------------------------------------------
+
+  logic [143:0] vertex_value;
+
+  always_comb begin
+    for (int v = 0; v < 4; v++) begin
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [47:0] word;
+      /* verilator lint_on UNUSEDSIGNAL */
+      word = s15_word[48*s15_vertex_bank[3*v +: 3] +: 48];
+      vertex_value[36*v +: 36] = {word[43:32], word[27:16], word[11:0]};
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Stage 16: vertex values, stage 17: differences
+  // ----------------------------------------------------------------
+
+  logic [143:0] s16_vertex;
+  logic [26:0]  s16_frac;
+
+  always_ff @(posedge gclk[16]) begin
+    s16_vertex <= vertex_value;
+    s16_frac   <= s15_frac;
+  end
+
+  logic [116:0] vertex_diff;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      for (int e = 0; e < 3; e++) begin
+        vertex_diff[39*c + 13*e +: 13] = {1'b0, s16_vertex[36*(e+1) + 12*c +: 12]} -
+                                         {1'b0, s16_vertex[36*e + 12*c +: 12]};
+      end
+    end
+  end
+
+  logic [116:0] s17_diff;
+  logic [35:0]  s17_base;
+  logic [26:0]  s17_frac;
+
+  always_ff @(posedge gclk[17]) begin
+    s17_diff <= vertex_diff;
+    s17_base <= s16_vertex[35:0];
+    s17_frac <= s16_frac;
+  end
+
+  // ----------------------------------------------------------------
+  // Stage 17 work: nine multiplies
+  // ----------------------------------------------------------------
+
+  logic [197:0] weighted;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      for (int e = 0; e < 3; e++) begin
+        logic signed [12:0] diff;
+        logic signed [9:0]  frac;
+        logic signed [21:0] product;
+        diff    = s17_diff[39*c + 13*e +: 13];
+        frac    = {1'b0, s17_frac[9*e +: 9]};
+        product = diff * frac;
+        weighted[66*c + 22*e +: 22] = product;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Stage 18: products, stage 19: output pixel
+  // ----------------------------------------------------------------
+
+  logic [197:0] s18_weighted;
+  logic [35:0]  s18_base;
+
+  always_ff @(posedge gclk[18]) begin
+    s18_weighted <= weighted;
+    s18_base     <= s17_base;
+  end
+
+  logic [29:0] pixel_out;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      logic signed [23:0] term_first;
+      logic signed [23:0] term_middle;
+      logic signed [23:0] term_last;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic signed [23:0] sum;
+      logic [12:0]        rounded;
+      /* verilator lint_on UNUSEDSIGNAL */
+      logic signed [14:0] step;
+      logic signed [15:0] base;
+      logic signed [15:0] level;
+      term_first  = {{2{s18_weighted[66*c + 21]}}, s18_weighted[66*c +: 22]};
+      term_middle = {{2{s18_weighted[66*c + 43]}}, s18_weighted[66*c + 22 +: 22]};
+      term_last   = {{2{s18_weighted[66*c + 65]}}, s18_weighted[66*c + 44 +: 22]};
+      sum         = term_first + term_middle + term_last;
+      step        = sum[23:9];
+      base        = {4'd0, s18_base[12*c +: 12]};
+      level       = base + step;
+      if (level < 16'sd0) begin
+        rounded = 13'd0;
+      end else if (level > 16'sd4095) begin
+        rounded = 13'd4097;
+      end else begin
+        rounded = level[12:0] + 13'd2;
+      end
+      if (rounded[12]) begin
+        pixel_out[10*c +: 10] = 10'd1023;
+      end else begin
+        pixel_out[10*c +: 10] = rounded[11:2];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk[19]) begin
+    s19_rgb <= pixel_out;
+  end
+
+  assign s19_valid = valid[19];
+  assign s19_sof   = sof[19];
+  assign s19_eol   = eol[19];
+  assign busy      = (|valid) | (table_state != TABLE_IDLE);
+
+endmodule
