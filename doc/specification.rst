@@ -1,0 +1,780 @@
+================================
+Avezzano-TMO Block Specification
+================================
+
+1 Design
+========
+
+Avezzano-TMO is the HDR tone-mapping and gamut-matching block of a
+control-room video-wall processor. The processor drives four wall tiles and
+carries one block for each output. Each block takes one window-composited
+1920x1080p60 stream in PQ coding, maps its luminance with curves that adapt to
+8x4 zones of the picture, converts the result to the gamut of its tile with a
+3D LUT and hands it to the output formatter. The block accepts and delivers
+one pixel per core cycle at 133 MHz, which gives 133 Mpixel/s against the
+124.4 Mpixel/s of active video.
+
+The block is built in IHP SG13G2 as one flat level, ``avezzano_tmo``. It
+contains about 31,000 standard cells, a figure that remains an estimate until
+synthesis, and 14 single-port SRAMs. Revision A0 carries spare cells for a
+metal-only revision B0 (section 9.3).
+
+1.1 Data flow
+-------------
+
+A pixel enters at the west edge through a skid buffer. Its luminance and its
+position in the zone grid are computed, and the pixel is counted into the
+histogram of its zone. The curves of the four zones nearest the pixel are read
+from the curve banks, evaluated at the pixel's luminance and blended
+bilinearly into one gain, which multiplies R, G and B. The gamut matcher then
+interpolates the result in a 9x9x9 LUT, one of two tables chosen per window,
+and the pixel leaves at the east edge as 10-bit RGB.
+
+After each frame the curve generator builds a new 17-knot curve for every zone
+from that frame's histograms, smooths it against the previous curve and writes
+it back. Each tile then sends its westmost and eastmost curve columns to its
+neighbours over two 32-bit exchange links and receives theirs, so that the
+blend at a seam between tiles uses the same curves on both sides. A register
+ring on its own clock loads the LUT tables, the window metadata and the
+coefficients, and reads status.
+
+1.2 Units
+---------
+
+The units and their modules are listed below.
+
+===================  =====================================  ==================================================
+Unit                 Module                                 Function
+===================  =====================================  ==================================================
+Input and output     ``video_skid``                         Two-entry skid buffers at both video ports
+Luminance            ``luma_calc``                          Luminance, zone position, blend weights
+Zone statistics      ``zone_stats``                         Per-zone histograms in two stats banks
+Curve generator      ``curve_gen``                          Curve build and temporal smoothing
+Edge-curve exchange  ``exchange_link`` (two)                Edge-column sets to and from the neighbours
+Curve store          ``curve_store``                        Four curve banks, capture registers, arbitration
+Local tone mapper    ``tone_mapper``                        Four curve evaluations, bilinear blend, gain
+Gamut matcher        ``gamut_matcher``                      Tetrahedral interpolation, eight LUT banks
+Register ring        ``ring_node``, ``ring_bridge``,        Ring protocol, clock-domain bridge, registers
+                     ``config_regs``
+Wrappers             ``sram_256x64``, ``sram_256x32``,      Kit SRAMs, clock gate cell, synchronizers
+                     ``sram_256x48``, ``clock_gate``,
+                     ``sync_2ff``, ``reset_sync``
+===================  =====================================  ==================================================
+
+1.3 Parameter
+-------------
+
+``HIST_BINS`` sets the number of histogram bins per zone. It defaults to 16,
+its legal values are 8, 16 and 32, and it is the only size parameter of the
+block. Its value is set once after the first synthesis to bring the cell
+count nearest 31,000. It changes area, the smallest legal frame width and the
+occupancy of the stats banks, but neither throughput nor latency.
+
+2 Pixel Pipeline
+================
+
+2.1 Flow control
+----------------
+
+The whole pipeline advances on one enable, ``advance``, which is registered
+beside the output skid buffer. The valid, start-of-frame and end-of-line flags
+of every stage are on the unit clock and load on each advance. The data
+registers of a stage sit behind a stage clock gate that opens on advance
+together with an incoming valid pixel. An empty stage therefore neither blocks
+the pipeline nor makes it repeat a pixel.
+
+Every SRAM read for a pixel is qualified by advance, so a held stage never
+reads again. While a pixel waits at a capture stage (read issued, data not yet
+captured), no other access reaches that bank, because the macro holds its
+output only until its next read.
+
+2.2 Latency budget
+------------------
+
+The latency is constant at 20 cycles, two under the specification's limit of
+22. A pixel accepted at ``vin`` at rising edge *n* is accepted by the sink at
+edge *n* + 20 when ``vout_tready`` is held high. Stage *k* loads the pixel
+*k* - 1 edges after its acceptance. The stages are listed below.
+
+========  ============================================================  ======
+Stage     Work                                                          Cycles
+========  ============================================================  ======
+1         Input register (skid buffer output), window metadata lookup   1
+2 to 3    Luminance, x and y position, zone and blend weights           2
+4         Curve bank addresses                                          1
+5 to 6    Curve bank read, capture register beside the macro pins       2
+7 to 8    Four curve evaluations                                        2
+9 to 10   Bilinear blend                                                2
+11 to 12  Gain multiply on R, G and B, clip                             2
+13        Lattice index and fraction, tetrahedron order, LUT addresses  1
+14 to 15  LUT bank read, capture register beside the macro pins         2
+16        Bank-to-vertex steering                                       1
+17 to 18  Differences and nine multiplies                               2
+19        Sum, round, clip to 10 bits                                   1
+20        Output register (skid buffer)                                 1
+========  ============================================================  ======
+
+The clock-to-output of the SRAMs is 5.3 to 5.45 ns at the slow corner, in a
+period of 7.518 ns, so only a capture register may follow a macro output
+(stages 6 and 15). These registers are placed within about 50 um of the macro
+pins. Vertex steering and every multiply get a stage of their own.
+
+3 Arithmetic
+============
+
+Every quantity is an unsigned integer unless stated otherwise. A right shift
+of a signed value rounds toward minus infinity. The results below are exact,
+and the reference model and the RTL must agree with them bit for bit.
+
+3.1 Position and geometry
+-------------------------
+
+The x and y counters follow the video flags. A pixel with start of frame
+(``vin_tuser[0]``) is at x = 0, y = 0. After a pixel with ``vin_tlast``, x
+returns to 0 and y increments. Otherwise x increments. The geometry comes
+from the active copies of four registers, width W, height H and the
+reciprocals RW and RH. A zone is ZW = W/8 pixels wide and ZH = H/4 lines
+high. ::
+
+   col = x / ZW      0 to 7          ox = x - col*ZW
+   row = y / ZH      0 to 3          oy = y - row*ZH
+
+Zone indices and offsets are kept as counters, so no divider is needed. The
+frame's last pixel is the one accepted with x = W - 1 and y = H - 1 by count.
+
+The legal geometry is given below. The lower width bound keeps a zone segment
+at least as long as its own add into the stats bank, and a full-size zone of
+240 x 270 = 64,800 pixels cannot overflow a 16-bit bin.
+
+========  ===============================================  ========================
+Quantity  Legal values                                     Reset value
+========  ===============================================  ========================
+W         Multiple of 8, from 8*(HIST_BINS/2 + 2) to 1920  1920
+H         Multiple of 4, from 4 to 1080                    1080
+RW        0 to 65535, meant to be round(65536/ZW)          273 (65536/240, rounded)
+RH        0 to 65535, meant to be round(65536/ZH)          243 (65536/270, rounded)
+========  ===============================================  ========================
+
+3.2 Luminance
+-------------
+
+The luminance is taken from the 12-bit PQ codes. ::
+
+   Y = (1076*R + 2777*G + 243*B) >> 12          0 to 4095
+
+3.3 Zone pair and blend weights
+-------------------------------
+
+Each pixel is blended from a pair of columns c0 and c0+1 and a pair of rows
+r0 and r0+1, the zones whose centres surround it. For the columns: ::
+
+   half = ZW >> 1
+   if ox < half:   c0 = col - 1,   dx = ox + (ZW - half)
+   else:           c0 = col,       dx = ox - half
+   wx = min(256, (dx*RW) >> 8)                  weight of column c0+1, in 1/256
+
+Column -1 exists only while the west side is available and column 8 only while
+the east side is available (section 6.4). The pair is clamped to the columns
+that exist. ::
+
+   lo = -1 if the west side is available, else 0
+   hi =  7 if the east side is available, else 6
+   if c0 < lo:   c0 = lo,   wx = 0
+   if c0 > hi:   c0 = hi,   wx = 256
+
+Rows use oy, ZH and RH in the same way to give r0 and wy, and have no
+neighbours. If r0 < 0, then r0 = 0 and wy = 0. If r0 > 2, then r0 = 2 and
+wy = 256. Because the indices are clamped together with the weights, the four
+zones of a pixel always differ in column and row parity, and each pixel reads
+each curve bank exactly once.
+
+3.4 Curve evaluation, blend and gain
+------------------------------------
+
+A zone curve has 17 knots K[0] to K[16], unsigned 15-bit gains in Q2.13
+(8192 is unity). It is evaluated at the pixel's luminance as follows. ::
+
+   s = Y >> 8                                   segment, 0 to 15
+   f = Y & 255                                  fraction
+   g = K[s] + (((K[s+1] - K[s])*f) >> 8)        signed difference
+
+The gains g00 of zone (c0, r0), g01 of (c0+1, r0), g10 of (c0, r0+1) and g11
+of (c0+1, r0+1) are blended into one gain G, which is applied to each
+channel. ::
+
+   top = g00*(256 - wx) + g01*wx
+   bot = g10*(256 - wx) + g11*wx
+   G   = (top*(256 - wy) + bot*wy) >> 16
+   R'  = min(4095, (R*G) >> 13)                 likewise G' and B'
+
+G is 8192 while ``curves_valid`` is 0, and for every pixel whose window has
+tone mapping off.
+
+3.5 Gamut matcher
+-----------------
+
+Each of R', G' and B' (v below) gives a lattice index and a fraction. ::
+
+   i  = v >> 9                                  0 to 7
+   fr = v & 511
+
+The base node is (iR, iG, iB) with fractions fR, fG and fB. The axes are
+sorted by fraction in descending order. Ties are broken in the order R, G, B,
+so R comes before G if fR >= fG, R before B if fR >= fB, and G before B if
+fG >= fB. With p, q and t the first, second and third axes, and e the unit
+step along an axis, the tetrahedron's vertices are: ::
+
+   V0 = (iR, iG, iB)     V1 = V0 + e_p     V2 = V1 + e_q     V3 = V2 + e_t
+
+For each output channel, Pn is that channel's field of vertex Vn in the table
+that the pixel's window selects. Only bits 11:0 of the 16-bit field are used,
+as an unsigned value. ::
+
+   out = P0 + (((P1 - P0)*f_p + (P2 - P1)*f_q + (P3 - P2)*f_t) >> 9)
+   out = min(4095, max(0, out))
+   o10 = min(1023, (out + 2) >> 2)
+
+The four vertices always differ in node parity, so each pixel reads four
+different LUT banks.
+
+3.6 Window metadata
+-------------------
+
+There are 16 metadata entries of 8 bits, one for each window ID. Stage 1 looks
+up the active copy of the entry named by ``vin_tuser[4:1]``, and the bits
+travel with the pixel. The reset value is 0x02. The fields are listed below.
+
+====  ============  ================================================================
+Bit   Field         Effect
+====  ============  ================================================================
+0     Table select  0 selects LUT table 0 (HDR sources), 1 selects table 1 (SDR)
+1     Tone mapping  1 applies the gain G, 0 applies unity gain
+2     Overlay       Reserved in A0, stored and readable without effect. In B0 the
+                    window's pixels are left out of the statistics.
+7:3   Spare         Stored and readable
+====  ============  ================================================================
+
+3.7 Statistics
+--------------
+
+Each zone has ``HIST_BINS`` bins of 16 bits. A pixel falls into the bin
+given below and is counted once, at the edge where it leaves stage 3 with
+advance high. ::
+
+   bin = Y >> (12 - log2(HIST_BINS))
+
+The counts of the current zone segment (the span of one zone in one line)
+accumulate in flip-flop counters. When the segment closes, they are added into
+the frame's stats bank with one read and one write per word. The first line of
+a zone row (oy = 0) writes without reading, so a bank never needs clearing.
+Frame f, counted from 0 after a core reset, uses stats bank f & 1. The last
+segment of a frame is added as soon as the frame's last pixel is counted, and
+the statistics of the frame are then complete.
+
+3.8 Curve build
+---------------
+
+Each zone z, taken in any order, has a histogram h[0] to h[B-1] with B =
+``HIST_BINS`` and sum S. Its new curve is computed as follows, where a is
+CURVE_STRENGTH and alpha is SMOOTH_ALPHA, both from the active copies of the
+frame just ended. ::
+
+   if S == 0:   K is kept if curves_valid is 1, else K[k] = 8192 for every k
+   Rinv  = floor(2^28 / S)
+   C[k]  = sum of h[b] for b < floor(k*B/16)                   k = 0 to 16
+   E[k]  = (C[k]*Rinv) >> 16
+   T[k]  = (256*k*(256 - a) + E[k]*a) >> 8
+   Gt[k] = min(32767, (T[k]*RK[k]) >> 16)                      k = 1 to 16
+   RK[k] = floor(2097152 / k)
+   Gt[0] = Gt[1]
+   K[k]  = Kold[k] + (((Gt[k] - Kold[k])*alpha) >> 8)          if curves_valid is 1
+   K[k]  = Gt[k]                                               if curves_valid is 0
+
+E is the zone's cumulative distribution on a scale of 0 to 4096, T blends it
+with the identity curve by strength a, and Gt turns each target level into a
+gain. The curve is normalized by the sum actually counted, so a zone that
+holds few counted pixels still gets a full-scale curve, and a zone with no
+counted pixel keeps its previous curve, or unity gain before the first valid
+build.
+
+The curve is written as 16 words, one per segment (section 4.2). When every
+zone has been written, ``curves_valid`` is set and ``build_done`` pulses. Only
+a core reset clears ``curves_valid``, so the first build after a core reset
+writes without smoothing and no pixel ever reads an unwritten curve word.
+
+4 Memories
+==========
+
+4.1 Macros
+----------
+
+The fourteen macros are the kit's single-port SRAMs with a one-cycle read,
+listed below. ``A_DLY`` is tied high, the BIST inputs are tied low, and the bit
+mask is all ones except for a masked LUT field write. No macro content is
+cleared by a reset.
+
+======================================  ===============================  ===============  ==========  ========================
+Instances                               Macro                            Size (um)        Words used  Content
+======================================  ===============================  ===============  ==========  ========================
+``u_stats_bank0``, ``u_stats_bank1``    RM_IHPSG13_1P_256x64_c2_bm_bist  784.48 x 118.78  64 to 256   Histograms of one frame
+``u_curve_bank0`` to ``u_curve_bank3``  RM_IHPSG13_1P_256x32_c2_bm_bist  416.64 x 118.78  224         Zone curves
+``u_lut_bank0`` to ``u_lut_bank7``      RM_IHPSG13_1P_256x48_c2_bm_bist  596.48 x 118.78  128 to 250  LUT nodes of both tables
+======================================  ===============================  ===============  ==========  ========================
+
+4.2 Curve banks
+---------------
+
+The curve of zone (col, row) is held in bank (col & 1) | (row & 1) << 1. One
+word holds the two knots of segment s, K[s] in bits 14:0 and K[s+1] in bits
+30:16, with bits 15 and 31 zero. The word map of each bank is given below.
+
+=============  ===================================  ===================================
+Words          Content                              Address of segment s
+=============  ===================================  ===================================
+0 to 127       Own zones, col 0 to 7, row 0 to 3    ((row >> 1)*4 + (col >> 1))*16 + s
+128 to 223     Neighbour copies 0 to 2              128 + copy*32 + (row >> 1)*16 + s
+224 to 255     Unused
+=============  ===================================  ===================================
+
+Column -1 holds the west neighbour's column 7 and lies in banks 1 and 3.
+Column 8 holds the east neighbour's column 0 and lies in banks 0 and 2. A pixel
+reads the copy that its side has in use.
+
+Each pixel reads all four banks at the edge where it leaves stage 4 with
+advance high. The other accesses wait for a free cycle of their bank, in this
+order of priority:
+
+1. pixel reads,
+2. curve build reads and writes,
+3. west link receive writes, then east link receive writes,
+4. west link send reads, then east link send reads.
+
+4.3 LUT banks
+-------------
+
+Node (r, g, b), with each index from 0 to 8, is held in bank
+(r & 1) | (g & 1) << 1 | (b & 1) << 2 at address
+table*128 + (r >> 1)*25 + (g >> 1)*5 + (b >> 1). A word holds the node's three
+16-bit fields, R in bits 15:0, G in bits 31:16 and B in bits 47:32. Bank 0
+holds 125 nodes of each table and bank 7 holds 64. The ring writes one field
+at a time through the bit mask. A table access is granted only at an edge
+where no pixel reads that bank and no pixel waits at stage 14.
+
+4.4 Stats banks
+---------------
+
+A stats word holds four bins, bin 4w + j in bits 16j+15 to 16j. Zone
+z = row*8 + col starts at word z*(HIST_BINS/4), so a frame fills 64, 128 or
+256 words for 8, 16 or 32 bins.
+
+5 Frame Sequence
+================
+
+The events of frame f follow in this order:
+
+1. The start-of-frame pixel of frame f is accepted. At the edge where it
+   enters stage 1, every active copy loads (geometry, coefficients, metadata,
+   link availability and the neighbour copy in use), and the frame's first
+   pixel already uses them.
+2. Pixels are counted into stats bank f & 1 as they leave stage 3.
+3. The frame's last pixel is accepted. From the next cycle on the input is
+   held off and ``vin_tready`` stays low.
+4. The last segment is added, the statistics are complete and FRAME_COUNT
+   increments.
+5. The curve build starts once the statistics are complete and the last pixel
+   has left the curve capture stage. It reads stats bank f & 1 and writes the
+   own-zone words of the curve banks.
+6. When every zone is written, ``curves_valid`` is set and ``build_done``
+   pulses. The hold-off ends and each enabled link starts a new set.
+7. Sets from the neighbours arrive, and the newest complete set of each side
+   is taken into use at the start of frame f + 1.
+
+Frame f + 1 is therefore tone mapped with curves built from frame f. The first
+frame after a core reset runs at unity gain.
+
+5.1 Build time and vertical blanking
+------------------------------------
+
+The figures that bound the frame sequence are given below. The minimum
+vertical blanking is counted in core cycles from the acceptance of a frame's
+last pixel to the first cycle in which ``vin_tready`` is high again, with
+``vout_tready`` held high.
+
+==========================================  ================
+Figure                                      Value
+==========================================  ================
+Worst-case curve build, HIST_BINS = 16      To be measured
+Minimum vertical blanking without hold-off  To be measured
+==========================================  ================
+
+A source that starts the next frame earlier is held off. Its pixels wait at
+the input, none is lost, and every pixel keeps the latency of 20 cycles. The
+1080p60 raster has 45 blank lines, which at the core clock is about 88,700
+cycles.
+
+6 Edge-Curve Exchange
+=====================
+
+6.1 Sets
+--------
+
+Each link carries sets of 65 words, a header followed by 64 data words. The
+west link sends the tile's column 0 and the east link its column 7. The word
+formats are given below.
+
+========================  =====  ================================================================
+Word                      Bits   Content
+========================  =====  ================================================================
+Header                    31     1
+Header                    30:8   0
+Header                    7:0    Set number, 0 for the first set after a core reset, wraps at 255
+Data word i, i = 0 to 63  31     0
+Data word i               30:16  K[s+1] of zone row i >> 4, segment s = i & 15
+Data word i               15     0
+Data word i               14:0   K[s] of the same zone and segment
+========================  =====  ================================================================
+
+6.2 Sender
+----------
+
+After each ``build_done`` an enabled link sends a new set, its header carrying
+the next set number. A set still open at the next ``build_done`` is abandoned.
+The word on the port completes its transfer, no further data word of that set
+is sent, and the new set starts with its header. A disabled link sends
+nothing. The input hold-off never waits for a send, so a neighbour that is
+absent, held in reset or disabled cannot stop the tile's video.
+
+6.3 Receiver
+------------
+
+A header opens a new set and discards a partial one. A data word with no set
+open is discarded. A set is complete after 64 data words, and its words go
+into the bank addresses of column -1 (west) or column 8 (east). A disabled
+link keeps ``rx_ready`` high and discards every word.
+
+6.4 Neighbour copies
+--------------------
+
+Each side has three copies, which at any time play three roles: the copy in
+use, the newest complete copy and the receiving copy. A set is always received
+into a copy that is neither in use nor the newest complete one. At each frame
+start, if a complete set newer than the one in use exists, it becomes the copy
+in use.
+
+A set that spans a frame start is therefore written into a copy that no pixel
+reads, and is used from the first frame start after it completes. With only
+two copies such a set would have to overwrite either the copy in use, tearing
+the frame, or the only complete copy, which would then never be used.
+
+A side is available for a frame when its link enable is set at the frame
+start and the link has delivered a complete set since the core reset. While a
+side is unavailable, the pixels at that edge use the tile's own edge column
+(section 3.3).
+
+7 Register Ring
+===============
+
+The ring carries 16-bit flits on the ring clock from tile to tile, one flit a
+cycle with a valid, and a packet is a run of consecutive valid flits. A
+request names its tile by hop count. A tile forwards a request whose hop count
+is not zero with the count decremented, and takes a request whose hop count is
+zero. It answers with a response in place of the request once the access is
+done. Responses pass every tile unchanged. The master keeps one access
+outstanding, so the bridge holds at most one.
+
+The ring node runs on ``clk_ring`` and the registers on ``clk_core``. The
+bridge between them is a request and acknowledge handshake through two-stage
+synchronizers, and the request's address and data stay stable while the
+request is in flight. Packet formats, error codes and the register map are
+given in the Avezzano-TMO Interface, sections 2 and 3.
+
+Every register is readable. Writes to the coefficient, geometry and metadata
+registers land in a written copy, which is loaded into the active copy at the
+next frame start, and LUT writes take effect at once. Both copies of every
+metadata entry can be read, so every metadata flip-flop, the overlay bits
+included, is kept by synthesis for revision B0. The reserved bit 15 of STATUS
+shares read-data bit 15 with other registers, so its read path exists in A0.
+
+8 Clocks, Resets and Modes
+==========================
+
+8.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Their periods and uncertainty
+are given below.
+
+============  ==================  =============  =================  ================
+Clock         Period, ``func``    Period,        Setup uncertainty  Hold uncertainty
+                                  ``shift``
+============  ==================  =============  =================  ================
+``clk_core``  7.518 ns (133 MHz)  40 ns          0.22 ns            0.05 ns
+``clk_ring``  40 ns (25 MHz)      40 ns          0.22 ns            0.05 ns
+============  ==================  =============  =================  ================
+
+Signals cross between the domains only through the ring bridge, the
+core-reset state synchronized into the ring domain, and the reset
+synchronizers.
+
+8.2 Resets
+----------
+
+Each domain has its own active-low reset. It is asserted asynchronously and
+released through a two-stage reset synchronizer on the domain's own clock.
+Each reset must be held for at least 160 ns with both clocks running. This is
+4 ring cycles and 22 core cycles, long enough for the synchronizer of the
+other domain to see it. The effect of each reset alone is given below.
+
+==============  ================================================================
+Reset           Effect when asserted alone
+==============  ================================================================
+``rst_core_n``  The pixel pipeline, statistics, curve generator,
+                ``curves_valid``, both links and every register (written and
+                active copies, metadata) return to their reset values.
+                ``vin_tready``, ``vout_tvalid``, both ``tx_valid`` and both
+                ``rx_ready`` are low. The ring node keeps answering packets
+                addressed to the tile with error 1, and the first access after
+                the release is taken only once the ring side has seen the
+                synchronized release. SRAM contents are kept.
+``rst_ring_n``  The ring node and the bridge return to idle, packets in flight
+                in this tile are lost and ``ring_out_valid`` is low. The core
+                keeps processing video. An access pending in the core completes
+                there, but its response is dropped.
+==============  ================================================================
+
+While either domain is in reset the bridge accepts no access. No port accepts
+a transfer while the logic behind it is in reset.
+
+8.3 Modes
+---------
+
+The block has two constraint modes, ``func`` and ``shift``. In ``shift`` both
+clocks run at 40 ns and ``scan_en`` shifts the chains. ``scan_mode`` high makes
+the synchronized resets follow the reset ports directly and forces every clock
+gate open, so that the scan clocks reach every flip-flop and the resets are
+controlled from the ports. ``scan_mode`` is held low in ``func``.
+
+8.4 Clock structure and idle power
+----------------------------------
+
+Each clock enters at the south edge in the hub (section 10.3), and the core
+clock trunk runs north along the hub. The unit clock gates sit high in the
+tree, on the trunk. There is one each for the pixel pipeline, the zone
+statistics, the curve generator and the register bank, and one in the ring
+domain for everything except the ring's input stage. Each closes whenever its
+unit has nothing to do, and the stage clock gates of the pipeline follow below
+them. With ``vin_tvalid`` low and the ring quiet, only the trunk, the input
+stages and leakage remain.
+
+The standard-cell idle power must stay at or below 15% of full load, which is
+measured with the activity of the sustained workload. The clock tree must keep
+its insertion delay at or below 3.0 ns and its skew at or below 0.6 ns at the
+slow corner, with the SRAM clock pins balanced to the capture registers beside
+them.
+
+9 Test, Spare Cells and Revision B0
+===================================
+
+9.1 Scan
+--------
+
+Every flip-flop is replaced by a scan flip-flop. The block has eight chains,
+chains 0 to 6 in the core domain and chain 7 in the ring domain, balanced in
+length within each domain, so that no chain crosses a clock. Chains are
+stitched by placement, and no chain ends on the first stage of a
+synchronizer. The chain lengths are known only after stitching and are to be
+measured.
+
+9.2 Spare cells
+---------------
+
+Spare cells make up at least 2% of the instances. They are placed in
+clusters of at least five kinds (scan flip-flop, 2:1 mux, NAND2, NOR2 and
+inverter), on a grid that puts every flip-flop within 150 um of each kind.
+Their inputs are tied. Spare flip-flops are clocked from nearby leaves of the
+tree in A0, so that B0 changes no clock buffer.
+
+9.3 Revision B0
+---------------
+
+Revision B0 is a metal-only change of A0's routed database. It uses only
+spare cells, at most 30 gates per change, adds or moves no cell and changes
+no clock buffer. Every layer up to and including Cont stays identical to A0,
+checked by XOR. B0 is proved equivalent to the changed RTL and signed off
+against the same targets. Both changes are prepared in A0, each beside a
+dedicated spare group that counts toward the 2%. The changes are listed below.
+
++------------------------+----------------------------------------------------------+---------+
+| Change                 | Implementation in B0                                     | Cells   |
++========================+==========================================================+=========+
+| 1 Overlay skip,        | The window ID is registered one stage ahead of the       | 17 (18) |
+| awaiting the           | histogram increment. Fifteen spare muxes select the      |         |
+| integrator's approval  | window's active overlay bit, a spare flip-flop registers |         |
+|                        | it, and one gate joins the increment enable. The         |         |
+|                        | increment enable keeps at least 1 ns of setup slack at   |         |
+|                        | the slow corner.                                         |         |
++------------------------+----------------------------------------------------------+---------+
+| 2 Late-set flag        | STATUS bit 15 becomes a sticky flag, set when a          | About 6 |
+|                        | neighbour set completes after the next frame has         |         |
+|                        | started. The links provide a set-complete pulse and a    |         |
+|                        | frame-started state. B0 adds the flag flip-flop, its set |         |
+|                        | and clear gates, and an AND and an OR at read-data bit   |         |
+|                        | 15.                                                      |         |
++------------------------+----------------------------------------------------------+---------+
+
+The spare flip-flop of change 1 is clocked in A0 from the clock gate of the
+increment stage, so the registered overlay bit loads and holds together with
+its pixel during a stall. If that clock cannot be used, a sixteenth mux holds
+the bit instead and the change takes 18 cells. The spare group of change 2,
+beside the status read path, is clocked from a leaf that is never gated,
+because the set-complete pulse can arrive while the register bank's gate is
+closed.
+
+10 Floorplan
+============
+
+10.1 Core size
+--------------
+
+The core is sized first from the cell and macro area at 53% utilization and an
+aspect ratio of about 1.6:1, long east-west, and the die margins are added
+outside it. The standard-cell area below is an estimate until synthesis, and
+the outline is fixed at RTL freeze from the synthesized area. The derivation
+is given below.
+
+==================  ======================  ===================================================================
+Quantity            Value                   Derivation
+==================  ======================  ===================================================================
+Macro area          0.951 mm2               2 x 784.48 x 118.78 + 4 x 416.64 x 118.78 + 8 x 596.48 x 118.78 um2
+Standard-cell area  0.60 mm2                Estimate, replaced by the synthesized area
+Core area           2.93 mm2                (0.60 + 0.951) / 0.53
+Core width          2,163.84 um             sqrt(2.93 mm2 x 1.6), to the nearest of 4,508 sites of 0.48 um
+Core height         1,353.24 um             Core area / width, to the nearest of 358 rows of 3.78 um
+Utilization         53.0%                   (0.60 + 0.951) / (2,163.84 x 1,353.24 um2)
+Cell density        30%                     Standard cells over the core area left free by the macros
+Die margin          10.08 um                On each side, outside the core
+Die                 2,184.00 x 1,373.40 um  3.00 mm2
+==================  ======================  ===================================================================
+
+10.2 Macro rows
+---------------
+
+The macros lie in six rows, each with a west slot and an east slot, around a
+macro-free hub over the full core height. They keep orientation R0 or MX, so
+their Metal4 supply pins run north-south under the Metal5 straps, and their
+pins face a channel. The rows from north to south are listed below.
+
+==============  =========  ===========  ====================================  ===============
+Row             Pins face  Orientation  West slot                             East slot
+==============  =========  ===========  ====================================  ===============
+1 (north edge)  South      R0           ``u_stats_bank0``                     ``u_lut_bank0``
+2               North      MX           ``u_stats_bank1``                     ``u_lut_bank3``
+3               South      R0           ``u_curve_bank0``, ``u_curve_bank1``  ``u_lut_bank5``
+4               North      MX           ``u_curve_bank2``, ``u_curve_bank3``  ``u_lut_bank6``
+5               South      R0           ``u_lut_bank1``                       ``u_lut_bank2``
+6 (south edge)  North      MX           ``u_lut_bank4``                       ``u_lut_bank7``
+==============  =========  ===========  ====================================  ===============
+
+Row 1 sits within a cell row of the core's north edge, row 6 on its south
+edge, and every slot on the core's west or east edge. The two curve banks of
+a west slot stand two sites apart. Rows 2 and 3, and rows 4 and 5, stand back to back
+with a gap of about two cell rows that keeps their Metal4 supply pins apart.
+The rest of the height is split evenly into three channels and rounded to the
+row grid, and each macro is placed on the row grid. The regions from south to
+north are listed below, with y measured from the core's south edge.
+
+================  ======================  ===============================================
+Region            y (um)                  Contents
+================  ======================  ===============================================
+Row 6             0 to 118.78
+South channel     118.78 to 317.52        Capture registers of LUT banks 1, 2, 4 and 7
+Rows 5 and 4      317.52 to 564.82
+Middle channel    564.82 to 774.90        Curve reads and capture, LUT banks 5 and 6
+Rows 3 and 2      774.90 to 1,022.20
+North channel     1,022.20 to 1,232.28    Statistics, LUT banks 0 and 3
+Row 1             1,232.28 to 1,351.06
+================  ======================  ===============================================
+
+The north and middle channels are 210.1 um high, 55 cell rows plus the
+rounding of the macro positions, and the south channel takes the remaining
+198.7 um.
+
+10.3 Hub
+--------
+
+The widest rows are rows 3 and 4, with 834.24 um of curve banks in the west
+slot and 596.48 um in the east slot. The hub between them is
+2,163.84 - 834.24 - 596.48 = 733.1 um wide. Each slot keeps a halo of 20 um
+toward the hub, which leaves 693.1 um for cells. The outline follows the
+synthesized area, so the hub width for other cell areas is given below.
+
+==================  ==================  ================  ==================  ==============
+Standard-cell area  Core (um)           Hub, macro-free   Hub, inside halos   Middle channel
+==================  ==================  ================  ==================  ==============
+0.60 mm2            2,163.8 x 1,353.2   733.1 um          693.1 um            210.1 um
+0.50 mm2            2,092.8 x 1,307.9   662.1 um          622.1 um            195.0 um
+0.35 mm2            1,981.9 x 1,239.8   551.2 um          511.2 um            172.3 um
+==================  ==================  ================  ==================  ==============
+
+The hub carries the clock trunk, the ring pins from the north edge, the test
+and clock pins from the south edge, and every signal between channels. It
+holds the luminance and zone logic, the tone mapper's evaluation and blend,
+the curve generator, the LUT bank steering and the interpolator, the register
+bank and the ring node. Soft blockages keep the placer from filling the mouths
+of the channels beside the hub.
+
+10.4 Pins
+---------
+
+The block has 270 signal pins. Video input and the west link enter on the west
+edge, video output and the east link leave on the east edge, both within the
+channels' height. The ring pins are on the north edge and the clock, reset and
+test pins on the south edge, both within the hub's width. No pin faces a macro
+row. Every functional input and output is registered at its port, so the port
+budgets are spent on wire and no port feeds another port. The pin order is
+given in the Avezzano-TMO Integration Notes, section 2.
+
+11 Power Grid
+=============
+
+The grid has Metal1 followpin rails, horizontal Metal5 straps and vertical
+TopMetal1 straps, which are the block's supply pins (VDD and VSS). The Metal5
+straps cross the Metal4 supply pins of every macro (``VDD!``, ``VDDARRAY!`` and
+``VSS!``), and ``VDDARRAY!`` is joined to VDD. Signals route on Metal1 to
+Metal5 and never above. TopMetal2 is left to the chip, and the block draws no
+shape on it.
+
+The static drop must stay at or below 3% of the supply on each rail. It is
+computed with the grid fed where the chip's TopMetal2 straps cross the
+TopMetal1 pins. The drops of the chip's grid and the block's grid add, so the
+3% is the block's own share.
+
+12 Targets
+==========
+
+The targets are those of the specification, at the slow corner (1.08 V,
+125 C, with 5% OCV) unless stated. They are listed below. No layout exists
+yet, so every result is still to be measured.
+
+===============================  ========================================  ==============
+Target                           Limit                                     Result
+===============================  ========================================  ==============
+Setup and hold                   Met in ``func`` and ``shift``, hold also  To be measured
+                                 at the fast corner
+Pixel latency                    Constant, at most 22 cycles (design 20)   To be measured
+Throughput                       At least 1.0 pixel per cycle              To be measured
+Clock insertion delay            At most 3.0 ns                            To be measured
+Clock skew                       At most 0.6 ns                            To be measured
+Idle standard-cell power         At most 15% of full load                  To be measured
+Static IR drop                   At most 3% per rail                       To be measured
+Spare cells                      At least 2% of instances, five kinds,     To be measured
+                                 150 um to every flip-flop
+B0 changes                       At most 30 gates each, layers through     To be measured
+                                 Cont identical to A0
+===============================  ========================================  ==============
+
+Throughput is the number of pixels accepted divided by the number of cycles in
+which ``vin_tvalid`` was high, with ``vout_tready`` held high and the source
+valid through every active line. Latency is counted from the edge at which
+``vin`` accepts a pixel to the edge at which ``vout`` is accepted, with
+``vout_tready`` held high, and must be the same for every pixel.
