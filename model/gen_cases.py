@@ -614,7 +614,7 @@ def compare_trees(reference, candidate, names):
 
 def main():
     parser = argparse.ArgumentParser(description='Write the tile test cases.')
-    parser.add_argument('--hist-bins', type=int, default=16, choices=(8, 16, 32))
+    parser.add_argument('--hist-bins', type=int, default=8, choices=(8, 16, 32))
     parser.add_argument('--out', default=CASES_DIR)
     parser.add_argument('--check', action='store_true',
                         help='regenerate into a temporary folder and compare with the committed cases')

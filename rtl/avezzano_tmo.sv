@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------
 
 module avezzano_tmo #(
-  parameter int HIST_BINS = 16
+  parameter int HIST_BINS = 8
 ) (
   input  logic        clk_core,
   input  logic        clk_ring,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------
 
 module curve_gen #(
-  parameter int HIST_BINS = 16
+  parameter int HIST_BINS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

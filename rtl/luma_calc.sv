@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------
 
 module luma_calc #(
-  parameter int HIST_BINS = 16
+  parameter int HIST_BINS = 8
 ) (
   input  logic         clk_input,
   input  logic         clk,

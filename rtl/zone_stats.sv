@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------
 
 module zone_stats #(
-  parameter int HIST_BINS = 16
+  parameter int HIST_BINS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
