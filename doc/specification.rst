@@ -64,11 +64,12 @@ Wrappers             ``sram_256x64``, ``sram_256x32``,      Kit SRAMs, clock gat
 1.3 Parameter
 -------------
 
-``HIST_BINS`` sets the number of histogram bins per zone. It defaults to 16,
-its legal values are 8, 16 and 32, and it is the only size parameter of the
-block. Its value is set once after the first synthesis to bring the cell
-count nearest 31,000. It changes area, the smallest legal frame width and the
-occupancy of the stats banks, but neither throughput nor latency.
+``HIST_BINS`` sets the number of histogram bins per zone. Its legal values
+are 8, 16 and 32, and it is the only size parameter of the block. It is set
+to 8, the value that brought the first synthesis nearest 31,000 cells (run
+r01: 42,507 logic cells at 8 bins, 42,769 at 16 and 44,899 at 32). It
+changes area, the smallest legal frame width and the occupancy of the stats
+banks, but neither throughput nor latency.
 
 2 Pixel Pipeline
 ================
@@ -403,11 +404,15 @@ last pixel to the first cycle in which ``vin_tready`` is high again, with
 ==========================================  ================
 Figure                                      Value
 ==========================================  ================
-Worst-case curve build, HIST_BINS = 16      To be measured
-Minimum vertical blanking without hold-off  To be measured
+Curve build, HIST_BINS = 8                  4,070 cycles
+Minimum vertical blanking without hold-off  4,082 cycles
 ==========================================  ================
 
-A source that starts the next frame earlier is held off. Its pixels wait at
+The build length is the same for every histogram, because each zone takes a
+fixed schedule, and grows only when a curve-bank access is refused. It was
+measured by the curve generator's unit test with every access granted. The
+blanking figure is the hold-off measured by the testbench's ``blanking`` run
+at 30.7 us. A source that starts the next frame earlier is held off. Its pixels wait at
 the input, none is lost, and every pixel keeps the latency of 20 cycles. The
 1080p60 raster has 45 blank lines, which at the core clock is about 88,700
 cycles.

@@ -258,7 +258,11 @@ module config_regs #(
     if (!rst_n) begin
       meta_written <= {16{RESET_META}};
     end else if (register_write && select_meta_written) begin
-      meta_written[8 * meta_index +: 8] <= command_wdata[7:0];
+      for (int window = 0; window < 16; window++) begin
+        if (meta_index == 4'(window)) begin
+          meta_written[8 * window +: 8] <= command_wdata[7:0];
+        end
+      end
     end
   end
 
