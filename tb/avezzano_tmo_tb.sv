@@ -15,6 +15,8 @@ module avezzano_tmo_tb;
   localparam real RESET_NS        = 160.0;
   localparam int  TABLE_TIMEOUT   = 1024;
   localparam int  BUILD_MIN       = 128;
+  localparam int  BUILD_CYCLES    = 4070;
+  localparam int  BLANKING_MIN    = 4082;
 
   localparam logic [1:0] KIND_WRITE = 2'd0;
   localparam logic [1:0] KIND_READ  = 2'd1;
@@ -395,6 +397,11 @@ module avezzano_tmo_tb;
   int  inject_before [2] = '{-1, -1};
   int  inject_tag    [2] = '{0, 0};
 
+  int     freeze_frame  [2] = '{-1, -1};
+  int     freeze_stage  [2] = '{0, 0};
+  int     freeze_length [2] = '{0, 0};
+  longint freeze_at     [2] = '{-1, -1};
+
   // ----------------------------------------------------------------
   // Video source
   // ----------------------------------------------------------------
@@ -506,6 +513,7 @@ module avezzano_tmo_tb;
     int          latency;
     logic [31:0] got;
     logic [31:0] want;
+    bit          frozen;
     if (sink_session != session) begin
       sink_session <= session;
       out_index    <= 0;
@@ -534,7 +542,18 @@ module avezzano_tmo_tb;
         next = out_index + 1;
       end
 
-      if (stall_left > 0) begin
+      // A frame's last pixel is held at stage s by taking vout_tready low
+      // for the edge s - 1 cycles after its acceptance.
+      frozen = 0;
+      for (int k = 0; k < 2; k++) begin
+        if (vin_tvalid && vin_tready && pixel_last[source_index] && pixel_frame[source_index] == freeze_frame[k])
+          freeze_at[k] <= cycle + freeze_stage[k] - 2;
+        if (freeze_at[k] >= 0 && cycle >= freeze_at[k] && cycle < freeze_at[k] + freeze_length[k]) frozen = 1;
+      end
+
+      if (frozen) begin
+        vout_tready <= 1'b0;
+      end else if (stall_left > 0) begin
         vout_tready <= 1'b0;
         if (vout_tvalid) stall_left <= stall_left - 1;
       end else if (stall_next < stall_count && stall_index[stall_next] == next) begin
@@ -700,6 +719,36 @@ module avezzano_tmo_tb;
     core_low_before <= !rst_core_n;
     vout_waiting    <= rst_core_n && vout_tvalid === 1'b1 && !vout_tready;
     vout_before     <= {vout_tuser, vout_tlast, vout_tdata};
+  end
+
+  // ----------------------------------------------------------------
+  // Input hold-off after each frame
+  // ----------------------------------------------------------------
+
+  int     holdoff_cycles [FRAME_DEPTH];
+  bit     holdoff_clean  [FRAME_DEPTH];
+  bit     holdoff_open   = 0;
+  bit     holdoff_sink   = 0;
+  int     holdoff_frame  = 0;
+  longint holdoff_start  = 0;
+
+  initial for (int f = 0; f < FRAME_DEPTH; f++) holdoff_cycles[f] = -1;
+
+  always @(posedge clk_core) begin : holdoff_monitor
+    if (vin_tvalid && vin_tready && pixel_last[source_index]) begin
+      holdoff_open  <= 1;
+      holdoff_sink  <= vout_tready;
+      holdoff_frame <= pixel_frame[source_index];
+      holdoff_start <= cycle;
+    end else if (holdoff_open) begin
+      if (vin_tready === 1'b1) begin
+        holdoff_cycles[holdoff_frame] <= int'(cycle - holdoff_start);
+        holdoff_clean[holdoff_frame]  <= holdoff_sink && vout_tready;
+        holdoff_open <= 0;
+      end else if (!vout_tready) begin
+        holdoff_sink <= 0;
+      end
+    end
   end
 
   // ----------------------------------------------------------------
@@ -1558,6 +1607,39 @@ module avezzano_tmo_tb;
       if (tries > 8) fail("ring accesses still refused long after the core reset ended");
     end
     $display("first access after the core reset: %0d refused with error 1 before one was taken", tries);
+
+    // core reset at each ring cycle of a read of ID
+    for (int offset = 0; offset <= 24; offset++) begin
+      tries = 0;
+      forever begin
+        ring_transfer(KIND_READ, REG_FRAME_WIDTH, 16'h0, reply_kind, reply_data);
+        if (reply_kind == KIND_OK) break;
+        tries++;
+        if (tries > 8) fail("ring accesses still refused long after the core reset ended");
+      end
+      ring_post(KIND_READ, REG_ID, 16'h0, tag);
+      @(posedge clk_ring);
+      repeat (offset) @(posedge clk_ring);
+      #(6.0);
+      rst_core_n = 1'b0;
+      #(RESET_NS);
+      rst_core_n = 1'b1;
+      ring_receive(ACCESS_TIMEOUT, answered, slot);
+      if (!answered) fail($sformatf("no response to a read of ID hit by a core reset at offset %0d", offset));
+      ring_check_response(slot, tag, "a read of ID hit by a core reset", reply_kind, reply_data);
+      if (reply_kind == KIND_OK && reply_data != 16'hA7E0)
+        fail($sformatf("read of ID hit by a core reset at offset %0d answered OK with %04h", offset, reply_data));
+      if (reply_kind == KIND_ERROR && reply_data != 16'd1)
+        fail($sformatf("read of ID hit by a core reset at offset %0d got error %0d", offset, reply_data));
+      repeat (3) @(posedge clk_ring);
+    end
+    tries = 0;
+    forever begin
+      ring_transfer(KIND_READ, REG_ID, 16'h0, reply_kind, reply_data);
+      if (reply_kind == KIND_OK) break;
+      tries++;
+      if (tries > 8) fail("ring accesses still refused long after the core reset ended");
+    end
     check_reset_values("after a core reset");
 
     // long reset with accesses
@@ -1833,6 +1915,11 @@ module avezzano_tmo_tb;
         holdoff = int'(sof_cycle[1] - last_cycle[0]);
         $display("input hold-off after frame 0: %0d cycles", holdoff);
         if (holdoff < BUILD_MIN) fail($sformatf("input hold-off of %0d cycles is shorter than a curve build", holdoff));
+        if (!holdoff_clean[0]) fail("vout_tready fell during the hold-off after frame 0");
+        $display("vin_tready low for %0d cycles after the last pixel of frame 0", holdoff_cycles[0]);
+        if (holdoff_cycles[0] != BLANKING_MIN)
+          fail($sformatf("vin_tready rose %0d cycles after the last pixel of frame 0, expected %0d", holdoff_cycles[0],
+                         BLANKING_MIN));
         ring_read(REG_STATUS, status);
         if (last_accepted < 2) begin
           if (status[0] !== 1'b1) fail($sformatf("STATUS %04h: curves not valid after the hold-off", status));
@@ -1845,15 +1932,64 @@ module avezzano_tmo_tb;
     finish_case();
   endtask
 
+  // LUT banks read by a pixel at unity gain
+  function automatic logic [7:0] pixel_banks(input int index);
+    int         value [3];
+    int         order [3];
+    int         swap;
+    logic [2:0] vertex;
+    logic [7:0] used;
+    value[0] = pixel_mem[index][11:0];
+    value[1] = pixel_mem[index][23:12];
+    value[2] = pixel_mem[index][35:24];
+    for (int c = 0; c < 3; c++) order[c] = c;
+    for (int i = 0; i < 2; i++)
+      for (int j = 0; j < 2 - i; j++)
+        if ((value[order[j + 1]] & 511) > (value[order[j]] & 511)) begin
+          swap = order[j];
+          order[j] = order[j + 1];
+          order[j + 1] = swap;
+        end
+    for (int c = 0; c < 3; c++) vertex[c] = 1'((value[c] >> 9) & 1);
+    used = 8'd1 << vertex;
+    for (int n = 0; n < 3; n++) begin
+      vertex[order[n]] = ~vertex[order[n]];
+      used[vertex] = 1'b1;
+    end
+    return used;
+  endfunction
+
+  function automatic int node_bank(input logic [15:0] address);
+    int node;
+    node = address[11:2];
+    return ((node / 81) & 1) | (((node / 9 % 9) & 1) << 1) | ((node % 9 & 1) << 2);
+  endfunction
+
+  // freeze placement check
+  task automatic check_freeze(input int k, input string what);
+    int last;
+    int span;
+    last = frame_final[freeze_frame[k]];
+    span = 21 - freeze_stage[k];
+    while (!(freeze_at[k] >= 0 && cycle > freeze_at[k] + 4)) @(posedge clk_core);
+    if (!(out_index == last - span && vout_tvalid === 1'b1 && in_cycle[last] - in_cycle[last - span] == span))
+      fail($sformatf("output stall did not hold the last pixel of frame %0d at stage %0d (%s)", freeze_frame[k], freeze_stage[k], what));
+  endtask
+
   task automatic run_table_stall();
     logic [15:0] address;
     logic [15:0] data;
+    logic [15:0] changed;
+    logic [15:0] spare_address;
+    logic [15:0] spare_data;
+    logic [7:0]  used;
     logic [1:0]  reply_kind;
     logic [15:0] reply_data;
     real         started;
     real         waited;
     bit          found;
     int          held_at;
+    longint      asked;
     found = 0;
     for (int i = 0; i < ring_count && ring_mem[i][39:32] == 8'hFF && !found; i++)
       if (ring_mem[i][47:40] == 8'h00 && ring_mem[i][31:16] >= REG_LUT && ring_mem[i][31:16] < REG_LUT + 16'h2000) begin
@@ -1862,6 +1998,28 @@ module avezzano_tmo_tb;
         found = 1;
       end
     if (!found) fail("case writes no LUT field in its setup, so the stalled write has no known value");
+    changed = data ^ 16'h0155;
+
+    // The first frame runs at unity gain, so the banks that its last pixel
+    // reads follow from its input value.
+    used = pixel_banks(frame_final[0]);
+    found = 0;
+    for (int i = 0; i < ring_count && ring_mem[i][39:32] == 8'hFF; i++)
+      if (ring_mem[i][47:40] == 8'h00 && ring_mem[i][31:16] >= REG_LUT && ring_mem[i][31:16] < REG_LUT + 16'h2000 &&
+          ring_mem[i][17:16] != 2'b11 && !used[node_bank(ring_mem[i][31:16])]) begin
+        spare_address = ring_mem[i][31:16];
+        found = 1;
+      end
+    if (!found) fail("case writes no LUT field outside the banks of the first frame's last pixel");
+    for (int i = 0; i < ring_count && ring_mem[i][39:32] == 8'hFF; i++)
+      if (ring_mem[i][47:40] == 8'h00 && ring_mem[i][31:16] == spare_address) spare_data = ring_mem[i][15:0];
+
+    freeze_frame[0]  = 0;
+    freeze_stage[0]  = 15;
+    freeze_length[0] = 3000;
+    freeze_frame[1]  = 1;
+    freeze_stage[1]  = 4;
+    freeze_length[1] = 4600;
     sink_ready = 100;
     start_case();
     fork
@@ -1872,8 +2030,15 @@ module avezzano_tmo_tb;
         repeat (40) @(posedge clk_core);
         held_at = out_index;
         ring_take();
+        ring_read_expect(REG_ID, 16'hA7E0, 16'hFFFF, "with the output stalled");
+        ring_transfer(KIND_READ, address, 16'h0, reply_kind, reply_data);
+        if (!(reply_kind == KIND_ERROR && reply_data == 16'd2))
+          fail($sformatf("LUT read with a pixel waiting at the LUT capture ended with kind %0d code %0d, expected error 2",
+                         reply_kind, reply_data));
+
+        // cancelled write, then no other access until the output moves
         started = $realtime;
-        ring_transfer(KIND_WRITE, address, data, reply_kind, reply_data);
+        ring_transfer(KIND_WRITE, address, changed, reply_kind, reply_data);
         waited = $realtime - started;
         if (!(reply_kind == KIND_ERROR && reply_data == 16'd2))
           fail($sformatf("LUT write with a pixel waiting at the LUT capture ended with kind %0d code %0d, expected error 2",
@@ -1883,17 +2048,37 @@ module avezzano_tmo_tb;
         if (waited > TABLE_TIMEOUT * core_period + 60 * ring_period)
           fail($sformatf("bank-busy error after %0.1f ns, well past the %0d-cycle timeout", waited, TABLE_TIMEOUT));
         $display("stalled LUT write: error 2 after %0.1f ns", waited);
-        ring_read_expect(REG_ID, 16'hA7E0, 16'hFFFF, "with the output stalled");
-        ring_transfer(KIND_READ, address, 16'h0, reply_kind, reply_data);
-        if (!(reply_kind == KIND_ERROR && reply_data == 16'd2))
-          fail($sformatf("LUT read with a pixel waiting at the LUT capture ended with kind %0d code %0d, expected error 2",
-                         reply_kind, reply_data));
         if (out_index != held_at || vout_tvalid !== 1'b1) fail("output moved while vout_tready was held low");
         sink_hold = 0;
-        repeat (10) @(posedge clk_core);
+        repeat (200) @(posedge clk_core);
+        ring_read_expect(address, data, 16'hFFFF, "LUT field after a cancelled write");
         ring_expect(KIND_WRITE, address, data, KIND_OK, 16'h0, 1, "retried LUT write: ");
         ring_read_expect(address, data, 16'hFFFF, "LUT field after the retried write");
         ring_give();
+
+        // read beside a stalled pixel at the LUT capture
+        check_freeze(0, "LUT read beside it");
+        ring_take();
+        asked = cycle;
+        if (asked > freeze_at[0] + 600) fail("LUT read beside the stalled last pixel could not be sent in time");
+        ring_transfer(KIND_READ, spare_address, 16'h0, reply_kind, reply_data);
+        if (reply_kind != KIND_OK)
+          fail($sformatf("LUT read of bank %0d with only a stage-15 pixel stalled got error %0d", node_bank(spare_address),
+                         reply_data));
+        if (reply_data !== spare_data)
+          fail($sformatf("LUT read of %04h beside the stalled pixel returned %04h, expected %04h", spare_address, reply_data,
+                         spare_data));
+        if (cycle >= freeze_at[0] + freeze_length[0]) fail("LUT read beside the stalled pixel answered only after the stall");
+        ring_give();
+
+        // build held behind the last pixel before its curve read
+        check_freeze(1, "curve build behind it");
+        while (holdoff_cycles[1] < 0) @(posedge clk_core);
+        $display("vin_tready low for %0d cycles after the last pixel of frame 1, %0d of them with it held at stage %0d",
+                 holdoff_cycles[1], freeze_length[1], freeze_stage[1]);
+        if (holdoff_cycles[1] < freeze_stage[1] - 1 + freeze_length[1] + BUILD_CYCLES)
+          fail($sformatf("vin_tready rose %0d cycles after the last pixel of frame 1, before a full curve build after it left the curve capture",
+                         holdoff_cycles[1]));
       end
     join
     finish_case();

@@ -1,0 +1,73 @@
+# Avezzano-TMO
+
+Avezzano-TMO is the HDR tone-mapping and gamut-matching block of a
+control-room video-wall processor, one instance per wall tile. It takes one
+window-composited 1920x1080p60 PQ stream as AXI4-Stream video (36-bit RGB and a
+4-bit window ID, one pixel per clock), tone maps it with 8x4 zone curves built
+from the previous frame's histograms and matched at the seams with the west and
+east tiles, passes it through a 9x9x9 3D LUT by tetrahedral interpolation, and
+sends 30-bit RGB to the output formatter. A register ring on its own clock loads
+the tables and reads status. The block is closed flat in IHP SG13G2 at 133 MHz
+with 14 SRAMs, as revision A0 with spare cells, to be respun in metal only as B0.
+
+![Placed layout](runs/placed.png)
+
+The block is **not signed off**. The full-size RTL passes its testbench and the
+mutant and coverage bars, and the design is carried through global placement.
+Clock tree, routing, GDS and the B0 respin have not been run.
+
+## Targets
+
+The targets of the specification are listed below against the measured figures
+and the run that produced each. Runs are described under `runs/`.
+
+| Target                                   | Limit                          | Measured                         | Run            |
+|------------------------------------------|--------------------------------|----------------------------------|----------------|
+| Throughput                               | at least 1.0 pixel per cycle   | 1.0                              | bench workload |
+| Pixel latency                            | constant, at most 22 cycles    | 20, constant                     | bench workload |
+| Setup, slow corner, `func`               | met after routing              | see runs table (placement only)  | r02            |
+| Hold, fast corner                        | met after routing              | not run                          |                |
+| Clock insertion delay                    | at most 3.0 ns                 | not run (no clock tree)          |                |
+| Clock skew                               | at most 0.6 ns                 | not run (no clock tree)          |                |
+| Idle standard-cell power                 | at most 15% of full load       | not run                          |                |
+| Static IR drop                           | at most 3% per rail            | not run                          |                |
+| Spare cells                              | 2%, five kinds, 150 um         | not inserted yet                 |                |
+| Cell count (estimate)                    | about 31,000                   | 42,507 logic cells at 8 bins     | r01            |
+
+## Layout of the repository
+
+| Folder       | Content                                                          |
+|--------------|------------------------------------------------------------------|
+| `rtl/`       | SystemVerilog RTL, one module per file, top `avezzano_tmo`       |
+| `tb/`        | self-checking top-level testbench (twelve runs)                  |
+| `model/`     | bit-accurate reference model and case generators                 |
+| `tests/`     | generated test cases, unit tests and bad inputs for own checks   |
+| `flow/`      | flow settings, constraints by mode, floorplan and grid scripts   |
+| `scripts/`   | the project's own checks                                         |
+| `signoff/`   | sign-off configuration and the list of open items               |
+| `doc/`       | specification, interface, integration notes, review record       |
+| `runs/`      | table of runs and a record of each run that decided something    |
+
+## Tools
+
+The project needs the installed OpenROAD flow scripts, Yosys, OpenROAD,
+Verilator, Icarus Verilog, KLayout, Python 3, the IHP SG13G2 PDK, and the
+machine's `signoff` command, which is the project's sign-off. Only its verdict
+SIGNOFF PASS signs the block off.
+
+## Test command
+
+    make ci
+
+This runs the sign-off's lock, design, bench, coverage and mutant checks, the
+flow through global placement, a check of the placed database for unconstrained
+endpoints, unmatched constraints, illegal macros and unconnected supplies, the
+sign-off's early check on the placed database, and the floorplan check
+(`scripts/check_floorplan.tcl`) with its bad-input test. `.ci/run` installs what
+it needs and calls it.
+
+Further checks of the project: `python3 model/check_model.py` (model arithmetic),
+`python3 model/gen_cases.py --check` (cases match the generator),
+`tests/unit/run_curve_gen.sh` (curve generator against the model, including
+partial and empty histograms), `python3 scripts/check_reserved.py NETLIST`
+(the logic reserved for B0 is kept by synthesis).
