@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------
+# Makefile    Flow stages, checks and CI for avezzano_tmo
+# ----------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+HIST_BINS ?= 8
+
+# Function checks run by CI
+SIGNOFF_CHECKS ?= lock,design,bench,mutants
+
+DESIGN_CONFIG = $(CURDIR)/flow/config.mk
+WORK_HOME     = $(CURDIR)/build/flow
+RESULTS       = $(WORK_HOME)/results/ihp-sg13g2/avezzano_tmo/base
+PLACED        = $(RESULTS)/3_place.odb
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) HIST_BINS=$(HIST_BINS)
+
+OPENROAD = openroad -no_init -exit
+
+.PHONY: all synth floorplan place cts route finish ci function early \
+        check-placed check-floorplan test-floorplan-check power-sources \
+        layout-png clean
+
+all: finish
+
+# ----------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------
+
+# Each stage runs afresh from the saved database of the stage before,
+# which is built first only where it is missing or out of date.
+synth:
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) synth
+	$(ORFS) do-floorplan
+
+place:
+	$(ORFS) floorplan
+	$(ORFS) do-place
+
+cts:
+	$(ORFS) place
+	$(ORFS) do-cts
+
+route:
+	$(ORFS) cts
+	$(ORFS) do-route
+
+finish:
+	$(ORFS) route
+	$(ORFS) do-finish
+
+# ----------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------
+
+function:
+	signoff run signoff/avezzano_tmo.toml --only $(SIGNOFF_CHECKS)
+
+check-placed:
+	PLACED_ODB=$(PLACED) $(OPENROAD) scripts/check_placed.tcl
+
+early:
+	signoff run signoff/avezzano_tmo.toml --early $(PLACED)
+
+check-floorplan:
+	PLACED_ODB=$(PLACED) FLOW_CONFIG=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
+
+# Each bad input must fail the floorplan check on its own item.
+test-floorplan-check:
+	PLACED_ODB=$(PLACED) CASE_ODB=$(WORK_HOME)/rotated_macro.odb \
+	  $(OPENROAD) tests/cases/rotated_macro/rotate.tcl
+	! PLACED_ODB=$(WORK_HOME)/rotated_macro.odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \
+	  FLOW_CONFIG=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl > $(WORK_HOME)/rotated_macro.log
+	grep -q "^FAIL  macro orientation" $(WORK_HOME)/rotated_macro.log
+	! PLACED_ODB=$(PLACED) FLOW_CONFIG=tests/cases/wrong_top_layer/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(WORK_HOME)/wrong_top_layer.log
+	grep -q "^FAIL  routing layers" $(WORK_HOME)/wrong_top_layer.log
+	@echo "cases: 2 passed, 0 failed"
+
+# ----------------------------------------------------------------
+# Generated views
+# ----------------------------------------------------------------
+
+# Feed points where the chip's TopMetal2 straps cross the supply pins
+power-sources:
+	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb SOURCES_TOML=signoff/avezzano_tmo.power.toml \
+	  $(OPENROAD) scripts/power_sources.tcl
+
+LAYOUT_ODB ?= $(PLACED)
+LAYOUT_PNG ?= runs/placed.png
+
+layout-png:
+	LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_PNG=$(LAYOUT_PNG) $(OPENROAD) scripts/layout_png.tcl
+
+# ----------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------
+
+ci:
+	$(MAKE) function
+	$(MAKE) place
+	$(MAKE) check-placed
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) test-floorplan-check
+
+clean:
+	rm -rf $(WORK_HOME)

@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------
+# shift.sdc    Scan shift mode constraints
+# ----------------------------------------------------------------
+
+set shift_period 40.0
+
+# ----------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------
+
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
+
+set_clock_uncertainty -setup 0.22 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------
+# Test control
+# ----------------------------------------------------------------
+
+# Shift mode: scan mode opens every clock gate and hands the reset ports
+# to the flip-flops, and scan enable selects the scan input of each one.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# ----------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set ring_clock [at_mean_arrival clk_ring]
+
+# Scan chains 0 to 6 on the core clock and chain 7 on the ring clock
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$core_clock -max 10.0 $core_scan_in
+set_input_delay  {*}$core_clock -min 0.0  $core_scan_in
+set_output_delay {*}$core_clock -max 10.0 $core_scan_out
+set_output_delay {*}$core_clock -min 0.0  $core_scan_out
+set_input_delay  {*}$ring_clock -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay  {*}$ring_clock -min 0.0  [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_clock -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_clock -min 0.0  [get_ports {scan_out[7]}]
+
+# Functional ports keep their budgets, so that every output stays timed
+set core_in  [get_ports {vin_tvalid vin_tdata* vin_tuser* vin_tlast vout_tready
+                         xw_tx_ready xw_rx_valid xw_rx_data* xe_tx_ready xe_rx_valid xe_rx_data*}]
+set core_out [get_ports {vin_tready vout_tvalid vout_tdata* vout_tuser* vout_tlast
+                         xw_tx_valid xw_tx_data* xw_rx_ready xe_tx_valid xe_tx_data* xe_rx_ready}]
+set_input_delay  {*}$core_clock -max 3.0 $core_in
+set_input_delay  {*}$core_clock -min 0.0 $core_in
+set_output_delay {*}$core_clock -max 3.0 $core_out
+set_output_delay {*}$core_clock -min 0.0 $core_out
+
+set ring_in  [get_ports {ring_in_valid ring_in_data*}]
+set ring_out [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay  {*}$ring_clock -max 18.0 $ring_in
+set_input_delay  {*}$ring_clock -min 0.0  $ring_in
+set_output_delay {*}$ring_clock -max 18.0 $ring_out
+set_output_delay {*}$ring_clock -min 0.0  $ring_out
+
+# ----------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------
+
+# No chain crosses between the clocks, which stay asynchronous while
+# shifting. The functional crossings remain, each bounded by one shift
+# period, with the hold check removed, because it has no meaning here.
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# Same bound and reason in the other direction.
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+
+# ----------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------
+
+# Scan mode drives every flip-flop's reset from its port, which the tester
+# holds inactive while shifting. The ports are bounded by one shift period
+# and have no hold check.
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]

@@ -1,0 +1,11 @@
+# ----------------------------------------------------------------
+# global_route.tcl    Layer capacity ahead of global routing
+# ----------------------------------------------------------------
+
+# Metal2 is held back most, because a crowded Metal2 slows detailed
+# routing far more than the extra length on the upper layers costs.
+# The placer keeps the flat setting of the floorplan.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
