@@ -115,28 +115,34 @@ module curve_gen #(
   logic [4:0] zone;
   logic [4:0] round;
   logic [2:0] cycle;
+  logic [2:0] cycle_next;
   logic       run;
+  logic       step;
   logic       in_round;
+  logic       mul_first;
   logic       last_round;
   logic       last_zone;
   logic       zone_end;
   logic       zone_load;
   logic       divide_busy;
 
-  assign in_round   = (seq == SEQ_ROUND);
   assign last_round = (round == LAST_ROUND);
   assign last_zone  = (zone == 5'd31);
-  assign zone_end   = in_round & run & last_round & (cycle == 3'd6);
+  assign step       = in_round & run;
+  assign cycle_next = (cycle == 3'd6) ? 3'd0 : cycle + 3'd1;
+  assign zone_end   = step & last_round & (cycle == 3'd6);
   assign finish     = zone_end & last_zone;
   assign zone_load  = ((seq == SEQ_DIVIDE) & ~divide_busy) | (zone_end & ~last_zone);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       seq        <= SEQ_IDLE;
+      in_round   <= 1'b0;
       prep_count <= 4'd0;
       zone       <= 5'd0;
       round      <= 5'd0;
       cycle      <= 3'd0;
+      mul_first  <= 1'b0;
     end else begin
       unique case (seq)
         SEQ_IDLE: begin
@@ -153,12 +159,14 @@ module curve_gen #(
         end
         SEQ_DIVIDE: begin
           if (!divide_busy) begin
-            seq <= SEQ_ROUND;
+            seq      <= SEQ_ROUND;
+            in_round <= 1'b1;
           end
         end
         SEQ_ROUND: begin
           if (finish) begin
-            seq <= SEQ_IDLE;
+            seq      <= SEQ_IDLE;
+            in_round <= 1'b0;
           end
         end
         default: begin
@@ -166,16 +174,17 @@ module curve_gen #(
         end
       endcase
 
+      // accumulator restarts in cycles 0, 1, 4 and 5
       if (zone_load) begin
-        zone  <= (seq == SEQ_DIVIDE) ? 5'd0 : zone + 5'd1;
-        round <= 5'd0;
-        cycle <= 3'd0;
-      end else if (in_round & run) begin
+        zone      <= (seq == SEQ_DIVIDE) ? 5'd0 : zone + 5'd1;
+        round     <= 5'd0;
+        cycle     <= 3'd0;
+        mul_first <= 1'b1;
+      end else if (step) begin
+        cycle     <= cycle_next;
+        mul_first <= ~cycle_next[1];
         if (cycle == 3'd6) begin
-          cycle <= 3'd0;
           round <= round + 5'd1;
-        end else begin
-          cycle <= cycle + 3'd1;
         end
       end
     end
@@ -188,34 +197,32 @@ module curve_gen #(
   // The next zone's sum is taken in cycle 6 of the first rounds and the
   // current zone's bins in cycle 3. Neither cycle ever waits for the curve
   // port, so each read is issued exactly once. Read data arrives two cycles
-  // after the read and the word total one cycle later again.
+  // after the read and the word total one cycle later again. The sum adds
+  // follow their reads by a fixed four cycles, stalls or not, and are done
+  // before the divider starts in cycle 4.
   logic                 sum_read;
-  logic                 sum_add;
-  logic                 sum_first;
+  logic                 sum_read_first;
   logic                 divide_start;
   logic [WORD_BITS-1:0] sum_word;
   logic [4:0]           sum_zone;
 
   always_comb begin
-    sum_read     = 1'b0;
-    sum_add      = 1'b0;
-    sum_first    = 1'b0;
-    divide_start = 1'b0;
-    sum_word     = WORD_BITS'(round);
-    sum_zone     = zone + 5'd1;
+    sum_read       = 1'b0;
+    sum_read_first = 1'b0;
+    divide_start   = 1'b0;
+    sum_word       = WORD_BITS'(round);
+    sum_zone       = zone + 5'd1;
 
     if (seq == SEQ_PREP) begin
-      sum_zone     = 5'd0;
-      sum_word     = WORD_BITS'(prep_count);
-      sum_read     = (prep_count < 4'(WORDS));
-      sum_add      = (prep_count >= 4'd4) && (prep_count < 4'(WORDS + 4));
-      sum_first    = (prep_count == 4'd4);
-      divide_start = (prep_count == 4'(WORDS + 4));
+      sum_zone       = 5'd0;
+      sum_word       = WORD_BITS'(prep_count);
+      sum_read       = (prep_count < 4'(WORDS));
+      sum_read_first = (prep_count == 4'd0);
+      divide_start   = (prep_count == 4'(WORDS + 4));
     end else if (in_round && !last_zone) begin
-      sum_read     = (cycle == 3'd6) && (round < 5'(WORDS));
-      sum_add      = (cycle == 3'd3) && (round >= 5'd1) && (round <= 5'(WORDS));
-      sum_first    = (cycle == 3'd3) && (round == 5'd1);
-      divide_start = (cycle == 3'd4) && (round == 5'(WORDS));
+      sum_read       = (cycle == 3'd6) && (round < 5'(WORDS));
+      sum_read_first = (cycle == 3'd6) && (round == 5'd0);
+      divide_start   = (cycle == 3'd4) && (round == 5'(WORDS));
     end
   end
 
@@ -238,17 +245,34 @@ module curve_gen #(
 
   logic        stats_read_q;
   logic        stats_ready;
+  logic        bin_read_q;
+  logic        bin_ready;
+  logic [3:0]  sum_pipe;
+  logic [3:0]  sum_first_pipe;
+  logic        sum_add;
+  logic        sum_first;
   logic [63:0] stats_word;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      stats_read_q <= 1'b0;
-      stats_ready  <= 1'b0;
+      stats_read_q   <= 1'b0;
+      stats_ready    <= 1'b0;
+      bin_read_q     <= 1'b0;
+      bin_ready      <= 1'b0;
+      sum_pipe       <= 4'd0;
+      sum_first_pipe <= 4'd0;
     end else begin
-      stats_read_q <= stats_rd_en;
-      stats_ready  <= stats_read_q;
+      stats_read_q   <= stats_rd_en;
+      stats_ready    <= stats_read_q;
+      bin_read_q     <= bin_read;
+      bin_ready      <= bin_read_q;
+      sum_pipe       <= {sum_pipe[2:0], sum_read};
+      sum_first_pipe <= {sum_first_pipe[2:0], sum_read_first};
     end
   end
+
+  assign sum_add   = sum_pipe[3];
+  assign sum_first = sum_first_pipe[3];
 
   always_ff @(posedge gclk) begin
     if (stats_ready) begin
@@ -278,10 +302,21 @@ module curve_gen #(
                     (HIST_BINS == 16) ? {1'b0, stats_word[15:0]} :
                     {1'b0, stats_word[15:0]} + {1'b0, stats_word[31:16]};
 
-  assign bin_low  = stats_word[16 * bin_first[1:0] +: 16];
-  assign bin_high = stats_word[16 * 2'(bin_first[1:0] + 2'd1) +: 16];
-  assign bin_add  = ((bin_count != 2'd0) ? {1'b0, bin_low} : 17'd0) +
-                    ((bin_count == 2'd2) ? {1'b0, bin_high} : 17'd0);
+  // The bins are picked from the read port as they arrive, so that the
+  // count update in cycle 6 starts at a register. The sum is cleared once
+  // used, which covers the rounds without a bin read.
+  assign bin_low  = stats_rd_data[16 * bin_first[1:0] +: 16];
+  assign bin_high = stats_rd_data[16 * 2'(bin_first[1:0] + 2'd1) +: 16];
+
+  always_ff @(posedge gclk) begin
+    if (zone_load) begin
+      bin_add <= 17'd0;
+    end else if (bin_ready) begin
+      bin_add <= {1'b0, bin_low} + ((bin_count == 2'd2) ? {1'b0, bin_high} : 17'd0);
+    end else if (step && (cycle == 3'd6)) begin
+      bin_add <= 17'd0;
+    end
+  end
 
   always_ff @(posedge gclk) begin
     word_total <= word_sum;
@@ -289,7 +324,7 @@ module curve_gen #(
   end
 
   always_ff @(posedge gclk) begin
-    if (sum_add & run) begin
+    if (sum_add) begin
       sum_next <= (sum_first ? 21'd0 : sum_next) + 21'(word_total);
       if (sum_first) begin
         head_next <= 21'(head_total);
@@ -350,6 +385,7 @@ module curve_gen #(
   logic        knot_read;
   logic        knot_write;
   logic        first_write;
+  logic        request;
   logic [3:0]  segment;
   logic [14:0] knot_new;
   logic [14:0] knot_old;
@@ -364,22 +400,32 @@ module curve_gen #(
   // The requests are registered one cycle ahead, so that the grant reaches
   // the sequencer enable through a single gate. A zone never uses the port
   // in its first cycle, so the lookahead does not cross a zone change.
+  logic knot_read_next;
+  logic knot_write_next;
+  logic first_write_next;
+
+  assign knot_read_next   = in_round & (cycle == 3'd6) & (round >= 5'd1) & (round <= 5'd16) &
+                            smooth & ~zone_empty;
+  assign knot_write_next  = in_round & (cycle == 3'd4) & (round >= 5'd3) & ~zone_skip;
+  assign first_write_next = in_round & (cycle == 3'd1) & last_round & ~zone_skip;
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       knot_read   <= 1'b0;
       knot_write  <= 1'b0;
       first_write <= 1'b0;
+      request     <= 1'b0;
     end else if (run) begin
-      knot_read   <= in_round & (cycle == 3'd6) & (round >= 5'd1) & (round <= 5'd16) &
-                     smooth & ~zone_empty;
-      knot_write  <= in_round & (cycle == 3'd4) & (round >= 5'd3) & ~zone_skip;
-      first_write <= in_round & (cycle == 3'd1) & last_round & ~zone_skip;
+      knot_read   <= knot_read_next;
+      knot_write  <= knot_write_next;
+      first_write <= first_write_next;
+      request     <= knot_read_next | knot_write_next | first_write_next;
     end
   end
 
   assign segment = first_write ? 4'd0 : 4'(round - 5'd2);
 
-  assign cg_req   = knot_read | knot_write | first_write;
+  assign cg_req   = request;
   assign cg_we    = knot_write | first_write;
   assign cg_bank  = {zone[3], zone[0]};
   assign cg_addr  = {1'b0, zone[4], zone[2:1], segment};
@@ -388,28 +434,36 @@ module curve_gen #(
 
   assign run = ~cg_req | cg_gnt;
 
+  // Read data arrives two cycles after the grant, in the first cycle 2 of
+  // the round. It is used there directly and kept for later cycles, because
+  // the last round can stall in cycle 2.
   logic        knot_read_q;
+  logic        knot_arrive;
   logic [14:0] knot_word_high;
   logic [14:0] knot_word_low;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       knot_read_q <= 1'b0;
+      knot_arrive <= 1'b0;
     end else begin
       knot_read_q <= knot_read & cg_gnt;
+      knot_arrive <= knot_read_q;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (knot_read_q) begin
+    if (knot_arrive) begin
       knot_word_high <= cg_rdata[30:16];
       knot_word_low  <= cg_rdata[14:0];
     end
   end
 
   logic [14:0] knot_old_read;
+  logic [14:0] knot_old_low;
 
-  assign knot_old_read = knot_word_high;
+  assign knot_old_read = knot_arrive ? cg_rdata[30:16] : knot_word_high;
+  assign knot_old_low  = knot_arrive ? cg_rdata[14:0] : knot_word_low;
 
   // ----------------------------------------------------------------
   // Gain table
@@ -446,7 +500,9 @@ module curve_gen #(
 
   // 30 x 9 bits a cycle as two partial products (digit bits 4:0 and 8:5),
   // registered separately, then summed with the accumulator most
-  // significant digit first
+  // significant digit first. The partial products are kept to 31 bits and
+  // the sums to 36. Every gain and blend product fits, and the equalized
+  // level only needs its sum modulo 2^29.
   logic [28:0]        recip;
   logic [20:0]        count_below;
   logic [12:0]        level;
@@ -461,15 +517,13 @@ module curve_gen #(
   logic [8:0]         mul_digit_next;
   logic signed [5:0]  digit_low;
   logic signed [4:0]  digit_high;
-  logic signed [35:0] product_low;
-  logic signed [34:0] product_high;
-  logic signed [35:0] product_low_q;
-  logic signed [34:0] product_high_q;
-  logic [39:0]        product_total;
-  logic [39:0]        mul_acc;
-  logic [39:0]        mul_sum;
-  logic               mul_first;
-  logic [2:0]         cycle_next;
+  logic signed [30:0] product_low;
+  logic signed [30:0] product_high;
+  logic signed [30:0] product_low_q;
+  logic signed [30:0] product_high_q;
+  logic [35:0]        product_total;
+  logic [35:0]        mul_acc;
+  logic [35:0]        mul_sum;
   logic [15:0]        gain_step;
   logic [15:0]        gain_first_step;
 
@@ -477,11 +531,10 @@ module curve_gen #(
   // level is taken from the updated count ahead of its register.
   logic [20:0] count_next;
 
-  assign count_next = (round <= 5'd14) ? count_below + 21'(bin_add) : count_below;
+  assign count_next = count_below + 21'(bin_add);
 
   // Operands are selected for the next cycle and registered, so that the
   // multiplier stage starts at a flip-flop.
-  assign cycle_next      = (cycle == 3'd6) ? 3'd0 : cycle + 3'd1;
   assign gain_step       = {1'b0, gain} - {1'b0, knot_old_read};
   assign gain_first_step = {1'b0, gain_first} - {1'b0, knot_old_first};
 
@@ -527,7 +580,7 @@ module curve_gen #(
     if (zone_load) begin
       mul_a     <= {1'b0, divide_quot};
       mul_digit <= {6'd0, head_next[20:18]};
-    end else if (in_round & run) begin
+    end else if (step) begin
       mul_a     <= mul_a_next;
       mul_digit <= mul_digit_next;
     end
@@ -535,24 +588,22 @@ module curve_gen #(
 
   assign digit_low    = {1'b0, mul_digit[4:0]};
   assign digit_high   = {1'b0, mul_digit[8:5]};
-  assign product_low  = mul_a * digit_low;
-  assign product_high = mul_a * digit_high;
+  assign product_low  = 31'(mul_a * digit_low);
+  assign product_high = 31'(mul_a * digit_high);
 
   always_ff @(posedge gclk) begin
-    if (in_round & run) begin
+    if (step) begin
       product_low_q  <= product_low;
       product_high_q <= product_high;
     end
   end
 
   // partial product sum
-  assign mul_first     = (cycle == 3'd0) | (cycle == 3'd1) | (cycle == 3'd4) | (cycle == 3'd5);
-  assign product_total = {{4{product_low_q[35]}}, product_low_q} +
-                         {product_high_q, 5'd0};
-  assign mul_sum       = (mul_first ? 40'd0 : {mul_acc[30:0], 9'd0}) + product_total;
+  assign product_total = {5'd0, product_low_q} + {product_high_q, 5'd0};
+  assign mul_sum       = (mul_first ? 36'd0 : {mul_acc[26:0], 9'd0}) + product_total;
 
   always_ff @(posedge gclk) begin
-    if (in_round & run) begin
+    if (step) begin
       mul_acc <= mul_sum;
     end
   end
@@ -575,7 +626,7 @@ module curve_gen #(
   // knot is needed at once and adds the partial products directly.
   assign target_next   = {1'b0, knot_base} + {1'b0, mul_acc[20:8]};
   assign gain_next     = zone_empty ? UNITY_GAIN :
-                         (|mul_acc[39:31]) ? KNOT_MAX : mul_acc[30:16];
+                         (|mul_acc[35:31]) ? KNOT_MAX : mul_acc[30:16];
   assign smooth_old    = (cycle == 3'd1) ? knot_old_first : knot_old_read;
   assign smooth_sum    = {smooth_old, 8'd0} + product_low_q[22:0] + {product_high_q[17:0], 5'd0};
   assign knot_smoothed = smooth_sum[22:8];
@@ -585,7 +636,7 @@ module curve_gen #(
       recip       <= divide_quot;
       count_below <= head_next;
       knot_base   <= 13'd0;
-    end else if (in_round & run) begin
+    end else if (step) begin
       unique case (cycle)
         3'd0: begin
           if (round >= 5'd2) begin
@@ -604,7 +655,7 @@ module curve_gen #(
         3'd2: begin
           if (round == 5'd2) begin
             gain_first     <= gain;
-            knot_old_first <= knot_word_low;
+            knot_old_first <= knot_old_low;
           end
         end
         3'd4: begin

@@ -206,17 +206,25 @@ module curve_store (
   // Read returns
   // ----------------------------------------------------------------
 
-  // Each requester sees the bank it was granted, selected by a register,
-  // and captures it in the next cycle.
+  // Each read port has its own capture register behind the bank it was
+  // granted, loaded in the cycle after the grant, so that no logic but the
+  // bank select follows a macro output. The data reaches the requester two
+  // cycles after the grant and holds until that port's next read.
   logic [1:0] cg_read_bank;
   logic [1:0] west_tx_read_bank;
   logic [1:0] east_tx_read_bank;
+  logic       cg_read_valid;
+  logic       west_tx_read_valid;
+  logic       east_tx_read_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cg_read_bank      <= 2'd0;
-      west_tx_read_bank <= 2'd0;
-      east_tx_read_bank <= 2'd0;
+      cg_read_bank       <= 2'd0;
+      west_tx_read_bank  <= 2'd0;
+      east_tx_read_bank  <= 2'd0;
+      cg_read_valid      <= 1'b0;
+      west_tx_read_valid <= 1'b0;
+      east_tx_read_valid <= 1'b0;
     end else begin
       if (cg_gnt & ~cg_we) begin
         cg_read_bank <= cg_bank;
@@ -227,11 +235,22 @@ module curve_store (
       if (east_tx_rd_gnt) begin
         east_tx_read_bank <= east_tx_rd_bank;
       end
+      cg_read_valid      <= cg_gnt & ~cg_we;
+      west_tx_read_valid <= west_tx_rd_gnt;
+      east_tx_read_valid <= east_tx_rd_gnt;
     end
   end
 
-  assign cg_rdata        = bank_rdata[cg_read_bank];
-  assign west_tx_rd_data = bank_rdata[west_tx_read_bank];
-  assign east_tx_rd_data = bank_rdata[east_tx_read_bank];
+  always_ff @(posedge clk) begin
+    if (cg_read_valid) begin
+      cg_rdata <= bank_rdata[cg_read_bank];
+    end
+    if (west_tx_read_valid) begin
+      west_tx_rd_data <= bank_rdata[west_tx_read_bank];
+    end
+    if (east_tx_read_valid) begin
+      east_tx_rd_data <= bank_rdata[east_tx_read_bank];
+    end
+  end
 
 endmodule

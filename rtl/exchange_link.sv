@@ -58,6 +58,7 @@ module exchange_link #(
   logic [6:0]  send_index;
   logic [7:0]  send_number;
   logic        fetch_wait;
+  logic        fetch_arrive;
   logic        fetch_full;
   logic [31:0] fetch_word;
   logic        send_stop;
@@ -69,27 +70,30 @@ module exchange_link #(
   logic [5:0]  send_word;
 
   // A new build or a disable ends the open set. Words already at the
-  // port go out, a fetched word that has not reached the port is dropped.
+  // port go out, a fetched word that has not reached the port is dropped,
+  // and so is a read still on its way. Read data arrives two cycles after
+  // the grant.
   assign send_stop   = build_done | ~enable;
   assign send_word   = 6'(send_index - 7'd1);
-  assign push_header = send_open & (send_index == 7'd0) & ~fetch_wait & ~fetch_full &
-                       push_ready & ~send_stop;
+  assign push_header = send_open & (send_index == 7'd0) & ~fetch_wait & ~fetch_arrive &
+                       ~fetch_full & push_ready & ~send_stop;
   assign push_fetch  = fetch_full & push_ready & ~send_stop;
   assign push        = push_header | push_fetch;
   assign push_word   = push_header ? {1'b1, 23'd0, send_number} : fetch_word;
 
-  assign tx_rd_req  = send_open & (send_index != 7'd0) & ~fetch_wait &
+  assign tx_rd_req  = send_open & (send_index != 7'd0) & ~fetch_wait & ~fetch_arrive &
                       (~fetch_full | push_fetch) & ~send_stop;
   assign tx_rd_bank = {send_word[4], SEND_COLUMN_ODD};
   assign tx_rd_addr = {1'b0, send_word[5], SEND_PAIR, send_word[3:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      send_open   <= 1'b0;
-      send_index  <= 7'd0;
-      send_number <= 8'd0;
-      fetch_wait  <= 1'b0;
-      fetch_full  <= 1'b0;
+      send_open    <= 1'b0;
+      send_index   <= 7'd0;
+      send_number  <= 8'd0;
+      fetch_wait   <= 1'b0;
+      fetch_arrive <= 1'b0;
+      fetch_full   <= 1'b0;
     end else begin
       if (build_done & enable) begin
         send_open  <= 1'b1;
@@ -106,11 +110,12 @@ module exchange_link #(
         end
       end
 
-      fetch_wait <= tx_rd_req & tx_rd_gnt;
+      fetch_wait   <= tx_rd_req & tx_rd_gnt;
+      fetch_arrive <= fetch_wait & ~send_stop;
 
       if (send_stop) begin
         fetch_full <= 1'b0;
-      end else if (fetch_wait) begin
+      end else if (fetch_arrive) begin
         fetch_full <= 1'b1;
       end else if (push_fetch) begin
         fetch_full <= 1'b0;
@@ -118,9 +123,8 @@ module exchange_link #(
     end
   end
 
-  // capture beside the curve banks
   always_ff @(posedge clk) begin
-    if (fetch_wait) begin
+    if (fetch_arrive) begin
       fetch_word <= tx_rd_data;
     end
   end

@@ -165,16 +165,22 @@ module curve_gen_tb;
   logic [31:0] curve_mem [4][256];
   logic        refuse = 1'b0;
   logic        read_valid = 1'b0;
+  logic        read_valid_2 = 1'b0;
   logic [31:0] read_data;
+  logic [31:0] read_data_2;
   int          writes;
 
   assign cg_gnt   = cg_req & ~refuse;
-  assign cg_rdata = read_valid ? read_data : 'x;
+  assign cg_rdata = read_valid_2 ? read_data_2 : 'x;
 
   always @(posedge clk) begin
     refuse     <= ($unsigned($random(seed)) % 100) < refuse_percent;
     read_valid <= cg_gnt & ~cg_we;
     read_data  <= (cg_gnt & ~cg_we) ? curve_mem[cg_bank][cg_addr] : 'x;
+
+    // capture register beside the banks
+    read_valid_2 <= read_valid;
+    read_data_2  <= read_valid ? read_data : 'x;
 
     if (cg_gnt & cg_we) begin
       curve_mem[cg_bank][cg_addr] <= cg_wdata;
