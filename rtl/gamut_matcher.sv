@@ -474,102 +474,106 @@ module gamut_matcher (
   end
 
   // ----------------------------------------------------------------
-  // Stage 16: vertex values, stage 17: differences
+  // Stage 15 work: vertex weights
   // ----------------------------------------------------------------
 
+  // P0 + ((P1-P0)*fp + (P2-P1)*fq + (P3-P2)*ft) >> 9 equals the weighted
+  // sum of the four vertices with weights 512-fp, fp-fq, fq-ft and ft,
+  // shifted right by 9. The weights are never negative because the
+  // fractions are sorted, so every product is unsigned and the result
+  // never leaves 0..4095.
+  logic [39:0] vertex_weight;
+
+  assign vertex_weight[9:0]   = 10'd512 - {1'b0, s15_frac[8:0]};
+  assign vertex_weight[19:10] = {1'b0, s15_frac[8:0]} - {1'b0, s15_frac[17:9]};
+  assign vertex_weight[29:20] = {1'b0, s15_frac[17:9]} - {1'b0, s15_frac[26:18]};
+  assign vertex_weight[39:30] = {1'b0, s15_frac[26:18]};
+
+  // ----------------------------------------------------------------
+  // Stage 16: vertex values and weights
+  // ----------------------------------------------------------------
+
+  // weight copies, one per output channel
   logic [143:0] s16_vertex;
-  logic [26:0]  s16_frac;
+  logic [119:0] s16_weight;
 
   always_ff @(posedge gclk[16]) begin
     s16_vertex <= vertex_value;
-    s16_frac   <= s15_frac;
+    s16_weight <= {3{vertex_weight}};
   end
 
-  logic [116:0] vertex_diff;
+  // Each weight is split in two 5-bit halves, which keeps the multiplier
+  // chains short. The halves are recombined in the sum below.
+  logic [203:0] weighted_low;
+  logic [203:0] weighted_high;
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      for (int e = 0; e < 3; e++) begin
-        vertex_diff[39*c + 13*e +: 13] = {1'b0, s16_vertex[36*(e+1) + 12*c +: 12]} -
-                                         {1'b0, s16_vertex[36*e + 12*c +: 12]};
+      for (int v = 0; v < 4; v++) begin
+        logic [11:0] value;
+        logic [9:0]  weight;
+        value  = s16_vertex[36*v + 12*c +: 12];
+        weight = s16_weight[40*c + 10*v +: 10];
+        weighted_low[68*c + 17*v +: 17]  = value * weight[4:0];
+        weighted_high[68*c + 17*v +: 17] = value * weight[9:5];
       end
     end
   end
 
-  logic [116:0] s17_diff;
-  logic [35:0]  s17_base;
-  logic [26:0]  s17_frac;
+  // ----------------------------------------------------------------
+  // Stage 17: products, stage 18: sum and round
+  // ----------------------------------------------------------------
+
+  logic [203:0] s17_weighted_low;
+  logic [203:0] s17_weighted_high;
 
   always_ff @(posedge gclk[17]) begin
-    s17_diff <= vertex_diff;
-    s17_base <= s16_vertex[35:0];
-    s17_frac <= s16_frac;
+    s17_weighted_low  <= weighted_low;
+    s17_weighted_high <= weighted_high;
   end
 
-  // ----------------------------------------------------------------
-  // Stage 17 work: nine multiplies
-  // ----------------------------------------------------------------
-
-  logic [197:0] weighted;
+  // (out + 2) >> 2 of out = sum >> 9 is taken as (sum + 1024) >> 11
+  logic [32:0] level;
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      for (int e = 0; e < 3; e++) begin
-        logic signed [12:0] diff;
-        logic signed [9:0]  frac;
-        logic signed [21:0] product;
-        diff    = s17_diff[39*c + 13*e +: 13];
-        frac    = {1'b0, s17_frac[9*e +: 9]};
-        product = diff * frac;
-        weighted[66*c + 22*e +: 22] = product;
-      end
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [21:0] sum_low;
+      logic [21:0] sum_high;
+      logic [21:0] sum;
+      /* verilator lint_on UNUSEDSIGNAL */
+      sum_low  = 22'(s17_weighted_low[68*c +: 17]) +
+                 22'(s17_weighted_low[68*c + 17 +: 17]) +
+                 22'(s17_weighted_low[68*c + 34 +: 17]) +
+                 22'(s17_weighted_low[68*c + 51 +: 17]) +
+                 22'd1024;
+      sum_high = 22'(s17_weighted_high[68*c +: 17]) +
+                 22'(s17_weighted_high[68*c + 17 +: 17]) +
+                 22'(s17_weighted_high[68*c + 34 +: 17]) +
+                 22'(s17_weighted_high[68*c + 51 +: 17]);
+      sum      = sum_low + (sum_high << 5);
+      level[11*c +: 11] = sum[21:11];
     end
   end
 
-  // ----------------------------------------------------------------
-  // Stage 18: products, stage 19: output pixel
-  // ----------------------------------------------------------------
-
-  logic [197:0] s18_weighted;
-  logic [35:0]  s18_base;
+  logic [32:0] s18_level;
 
   always_ff @(posedge gclk[18]) begin
-    s18_weighted <= weighted;
-    s18_base     <= s17_base;
+    s18_level <= level;
   end
+
+  // ----------------------------------------------------------------
+  // Stage 19: output pixel
+  // ----------------------------------------------------------------
 
   logic [29:0] pixel_out;
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      logic signed [23:0] term_first;
-      logic signed [23:0] term_middle;
-      logic signed [23:0] term_last;
-      /* verilator lint_off UNUSEDSIGNAL */
-      logic signed [23:0] sum;
-      logic [12:0]        rounded;
-      /* verilator lint_on UNUSEDSIGNAL */
-      logic signed [14:0] step;
-      logic signed [15:0] base;
-      logic signed [15:0] level;
-      term_first  = {{2{s18_weighted[66*c + 21]}}, s18_weighted[66*c +: 22]};
-      term_middle = {{2{s18_weighted[66*c + 43]}}, s18_weighted[66*c + 22 +: 22]};
-      term_last   = {{2{s18_weighted[66*c + 65]}}, s18_weighted[66*c + 44 +: 22]};
-      sum         = term_first + term_middle + term_last;
-      step        = sum[23:9];
-      base        = {4'd0, s18_base[12*c +: 12]};
-      level       = base + step;
-      if (level < 16'sd0) begin
-        rounded = 13'd0;
-      end else if (level > 16'sd4095) begin
-        rounded = 13'd4097;
-      end else begin
-        rounded = level[12:0] + 13'd2;
-      end
-      if (rounded[12]) begin
+      if (s18_level[11*c + 10]) begin
         pixel_out[10*c +: 10] = 10'd1023;
       end else begin
-        pixel_out[10*c +: 10] = rounded[11:2];
+        pixel_out[10*c +: 10] = s18_level[11*c +: 10];
       end
     end
   end

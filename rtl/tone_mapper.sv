@@ -143,70 +143,97 @@ module tone_mapper (
   assign px_pending = valid[5] & ~advance;
   assign px_capture = valid[5] & advance;
 
+  // ----------------------------------------------------------------
+  // Stage 5 work: weights in bank order
+  // ----------------------------------------------------------------
+
+  // The blend is summed in bank order rather than zone order, so the
+  // curve words need no steering. Bank b holds the zone one column step
+  // away when b[0] differs from the column parity, and likewise for rows.
+  logic [8:0]  frac_complement;
+  logic [8:0]  wx_complement;
+  logic [8:0]  wy_complement;
+  logic [17:0] weight_x;
+  logic [17:0] weight_y;
+
+  assign frac_complement = 9'd256 - {1'b0, s4_frac};
+  assign wx_complement   = 9'd256 - s4_wx;
+  assign wy_complement   = 9'd256 - s4_wy;
+
+  assign weight_x[8:0]   = s4_col_odd ? s4_wx : wx_complement;
+  assign weight_x[17:9]  = s4_col_odd ? wx_complement : s4_wx;
+  assign weight_y[8:0]   = s4_row_odd ? s4_wy : wy_complement;
+  assign weight_y[17:9]  = s4_row_odd ? wy_complement : s4_wy;
+
   logic [7:0]  s5_frac;
-  logic        s5_col_odd;
-  logic        s5_row_odd;
-  logic [8:0]  s5_wx;
-  logic [8:0]  s5_wy;
+  logic [8:0]  s5_frac_complement;
+  logic [17:0] s5_weight_x;
+  logic [17:0] s5_weight_y;
   logic [35:0] s5_rgb;
   logic        s5_tm_use;
   logic        s5_tsel;
 
   always_ff @(posedge gclk[5]) begin
-    s5_frac    <= s4_frac;
-    s5_col_odd <= s4_col_odd;
-    s5_row_odd <= s4_row_odd;
-    s5_wx      <= s4_wx;
-    s5_wy      <= s4_wy;
-    s5_rgb     <= s4_rgb;
-    s5_tm_use  <= s4_tm_use;
-    s5_tsel    <= s4_tsel;
+    s5_frac            <= s4_frac;
+    s5_frac_complement <= frac_complement;
+    s5_weight_x        <= weight_x;
+    s5_weight_y        <= weight_y;
+    s5_rgb             <= s4_rgb;
+    s5_tm_use          <= s4_tm_use;
+    s5_tsel            <= s4_tsel;
   end
 
   // ----------------------------------------------------------------
   // Stage 6: curve words captured beside the banks
   // ----------------------------------------------------------------
 
-  logic [7:0]  s6_frac;
-  logic        s6_col_odd;
-  logic        s6_row_odd;
-  logic [8:0]  s6_wx;
-  logic [8:0]  s6_wy;
+  // fraction copies, one per curve multiplier pair
+  logic [31:0] s6_frac;
+  logic [35:0] s6_frac_complement;
+  logic [17:0] s6_weight_x;
+  logic [17:0] s6_weight_y;
   logic [35:0] s6_rgb;
   logic        s6_tm_use;
   logic        s6_tsel;
 
   always_ff @(posedge gclk[6]) begin
-    s6_frac    <= s5_frac;
-    s6_col_odd <= s5_col_odd;
-    s6_row_odd <= s5_row_odd;
-    s6_wx      <= s5_wx;
-    s6_wy      <= s5_wy;
-    s6_rgb     <= s5_rgb;
-    s6_tm_use  <= s5_tm_use;
-    s6_tsel    <= s5_tsel;
+    s6_frac            <= {4{s5_frac}};
+    s6_frac_complement <= {4{s5_frac_complement}};
+    s6_weight_x        <= s5_weight_x;
+    s6_weight_y        <= s5_weight_y;
+    s6_rgb             <= s5_rgb;
+    s6_tm_use          <= s5_tm_use;
+    s6_tsel            <= s5_tsel;
   end
 
   assign last_pixel_captured = valid[6] & last[6] & advance;
 
   // ----------------------------------------------------------------
-  // Stage 6 work: bank to zone steering, knot differences
+  // Stage 6 work: knot products
   // ----------------------------------------------------------------
 
-  // zone z = {row step, column step}: 0 = g00, 1 = g01, 2 = g10, 3 = g11
-  logic [59:0] knot_low;
-  logic [63:0] knot_diff;
+  // K[s] + ((K[s+1] - K[s]) * f >> 8) equals (K[s]*(256-f) + K[s+1]*f) >> 8
+  // because K[s]*256 is a multiple of 256, so both products are unsigned.
+  // Each fraction is split in two halves to keep the multiplier chains short.
+  logic [79:0] knot_low_product;
+  logic [75:0] knot_low_product_high;
+  logic [75:0] knot_high_product;
+  logic [75:0] knot_high_product_high;
 
   always_comb begin
-    for (int z = 0; z < 4; z++) begin
-      logic [1:0]  bank;
+    for (int b = 0; b < 4; b++) begin
       /* verilator lint_off UNUSEDSIGNAL */
       logic [31:0] word;
       /* verilator lint_on UNUSEDSIGNAL */
-      bank = {z[1] ^ s6_row_odd, z[0] ^ s6_col_odd};
-      word = px_data[32*bank +: 32];
-      knot_low[15*z +: 15]  = word[14:0];
-      knot_diff[16*z +: 16] = {1'b0, word[30:16]} - {1'b0, word[14:0]};
+      logic [8:0]  complement;
+      logic [7:0]  frac;
+      word       = px_data[32*b +: 32];
+      complement = s6_frac_complement[9*b +: 9];
+      frac       = s6_frac[8*b +: 8];
+      knot_low_product[20*b +: 20]       = word[14:0] * complement[4:0];
+      knot_low_product_high[19*b +: 19]  = word[14:0] * complement[8:5];
+      knot_high_product[19*b +: 19]      = word[30:16] * frac[3:0];
+      knot_high_product_high[19*b +: 19] = word[30:16] * frac[7:4];
     end
   end
 
@@ -214,119 +241,112 @@ module tone_mapper (
   // Stage 7: curve interpolation
   // ----------------------------------------------------------------
 
-  logic [59:0] s7_knot_low;
-  logic [63:0] s7_knot_diff;
-  logic [7:0]  s7_frac;
-  logic [8:0]  s7_wx;
-  logic [8:0]  s7_wy;
+  logic [79:0] s7_knot_low;
+  logic [75:0] s7_knot_low_high;
+  logic [75:0] s7_knot_high;
+  logic [75:0] s7_knot_high_high;
+  logic [17:0] s7_weight_x;
+  logic [17:0] s7_weight_y;
   logic [35:0] s7_rgb;
   logic        s7_tm_use;
   logic        s7_tsel;
 
   always_ff @(posedge gclk[7]) begin
-    s7_knot_low  <= knot_low;
-    s7_knot_diff <= knot_diff;
-    s7_frac      <= s6_frac;
-    s7_wx        <= s6_wx;
-    s7_wy        <= s6_wy;
-    s7_rgb       <= s6_rgb;
-    s7_tm_use    <= s6_tm_use;
-    s7_tsel      <= s6_tsel;
+    s7_knot_low       <= knot_low_product;
+    s7_knot_low_high  <= knot_low_product_high;
+    s7_knot_high      <= knot_high_product;
+    s7_knot_high_high <= knot_high_product_high;
+    s7_weight_x       <= s6_weight_x;
+    s7_weight_y       <= s6_weight_y;
+    s7_rgb            <= s6_rgb;
+    s7_tm_use         <= s6_tm_use;
+    s7_tsel           <= s6_tsel;
   end
 
-  // The knot is added as the top part of the product sum, which gives
-  // the floor of the signed shift with one carry-propagate adder.
   logic [59:0] curve_gain;
 
   always_comb begin
-    for (int z = 0; z < 4; z++) begin
-      logic signed [15:0] diff;
-      logic signed [8:0]  frac;
-      logic signed [24:0] sum;
-      diff = s7_knot_diff[16*z +: 16];
-      frac = {1'b0, s7_frac};
-      sum  = {2'b00, s7_knot_low[15*z +: 15], 8'd0};
-      sum  = sum + diff * frac;
-      curve_gain[15*z +: 15] = sum[22:8];
+    for (int b = 0; b < 4; b++) begin
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [23:0] sum;
+      /* verilator lint_on UNUSEDSIGNAL */
+      sum = 24'(s7_knot_low[20*b +: 20]) +
+            24'({s7_knot_low_high[19*b +: 19], 5'd0}) +
+            24'(s7_knot_high[19*b +: 19]) +
+            24'({s7_knot_high_high[19*b +: 19], 4'd0});
+      curve_gain[15*b +: 15] = sum[22:8];
+    end
+  end
+
+  // bilinear weight of each bank
+  logic [67:0] bank_weight;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_weight[17*b +: 17] = s7_weight_x[9*b[0] +: 9] * s7_weight_y[9*b[1] +: 9];
     end
   end
 
   // ----------------------------------------------------------------
-  // Stage 8: horizontal blend
+  // Stage 8: zone gains, stage 9: weighted gains
   // ----------------------------------------------------------------
 
   logic [59:0] s8_gain;
-  logic [8:0]  s8_wx;
-  logic [8:0]  s8_wy;
+  logic [67:0] s8_weight;
   logic [35:0] s8_rgb;
   logic        s8_tm_use;
   logic        s8_tsel;
 
   always_ff @(posedge gclk[8]) begin
     s8_gain   <= curve_gain;
-    s8_wx     <= s7_wx;
-    s8_wy     <= s7_wy;
+    s8_weight <= bank_weight;
     s8_rgb    <= s7_rgb;
     s8_tm_use <= s7_tm_use;
     s8_tsel   <= s7_tsel;
   end
 
-  // g0*(256-w) + g1*w is formed as g0*256 + (g1-g0)*w, one multiply per row
-  logic signed [15:0] step_top;
-  logic signed [15:0] step_bottom;
-  logic signed [9:0]  weight_x;
-  logic signed [24:0] base_top;
-  logic signed [24:0] base_bottom;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [24:0] sum_top;
-  logic signed [24:0] sum_bottom;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [22:0]        blend_top;
-  logic [22:0]        blend_bottom;
+  // Each product is exact, so the four-term sum equals the two-step
+  // blend. The weights are split in a low byte and a high part, which
+  // keeps the multiplier chains short.
+  logic [91:0] weighted_low;
+  logic [95:0] weighted_high;
 
-  assign step_top     = {1'b0, s8_gain[29:15]} - {1'b0, s8_gain[14:0]};
-  assign step_bottom  = {1'b0, s8_gain[59:45]} - {1'b0, s8_gain[44:30]};
-  assign weight_x     = {1'b0, s8_wx};
-  assign base_top     = {2'b00, s8_gain[14:0], 8'd0};
-  assign base_bottom  = {2'b00, s8_gain[44:30], 8'd0};
-  assign sum_top      = base_top + step_top * weight_x;
-  assign sum_bottom   = base_bottom + step_bottom * weight_x;
-  assign blend_top    = sum_top[22:0];
-  assign blend_bottom = sum_bottom[22:0];
-
-  // ----------------------------------------------------------------
-  // Stage 9: vertical blend
-  // ----------------------------------------------------------------
-
-  logic [22:0] s9_top;
-  logic [22:0] s9_bottom;
-  logic [8:0]  s9_wy;
-  logic [35:0] s9_rgb;
-  logic        s9_tm_use;
-  logic        s9_tsel;
-
-  always_ff @(posedge gclk[9]) begin
-    s9_top    <= blend_top;
-    s9_bottom <= blend_bottom;
-    s9_wy     <= s8_wy;
-    s9_rgb    <= s8_rgb;
-    s9_tm_use <= s8_tm_use;
-    s9_tsel   <= s8_tsel;
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      weighted_low[23*b +: 23]  = s8_gain[15*b +: 15] * s8_weight[17*b +: 8];
+      weighted_high[24*b +: 24] = s8_gain[15*b +: 15] * s8_weight[17*b + 8 +: 9];
+    end
   end
 
-  logic signed [23:0] step_vertical;
-  logic signed [9:0]  weight_y;
-  logic signed [32:0] base_vertical;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [32:0] blend_sum;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [14:0]        pixel_gain;
+  logic [91:0]  s9_weighted_low;
+  logic [95:0]  s9_weighted_high;
+  logic [35:0]  s9_rgb;
+  logic         s9_tm_use;
+  logic         s9_tsel;
 
-  assign step_vertical = {1'b0, s9_bottom} - {1'b0, s9_top};
-  assign weight_y      = {1'b0, s9_wy};
-  assign base_vertical = {2'b00, s9_top, 8'd0};
-  assign blend_sum     = base_vertical + step_vertical * weight_y;
-  assign pixel_gain    = s9_tm_use ? blend_sum[30:16] : UNITY_GAIN;
+  always_ff @(posedge gclk[9]) begin
+    s9_weighted_low  <= weighted_low;
+    s9_weighted_high <= weighted_high;
+    s9_rgb      <= s8_rgb;
+    s9_tm_use   <= s8_tm_use;
+    s9_tsel     <= s8_tsel;
+  end
+
+  // ----------------------------------------------------------------
+  // Stage 9 work: blend sum
+  // ----------------------------------------------------------------
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] blend_low;
+  logic [31:0] blend_high;
+  logic [31:0] blend_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [14:0] pixel_gain;
+
+  assign blend_low  = 32'(s9_weighted_low[22:0]) + 32'(s9_weighted_low[45:23]) + 32'(s9_weighted_low[68:46]) + 32'(s9_weighted_low[91:69]);
+  assign blend_high = 32'(s9_weighted_high[23:0]) + 32'(s9_weighted_high[47:24]) + 32'(s9_weighted_high[71:48]) + 32'(s9_weighted_high[95:72]);
+  assign blend_sum  = blend_low + (blend_high << 8);
+  assign pixel_gain = s9_tm_use ? blend_sum[30:16] : UNITY_GAIN;
 
   // ----------------------------------------------------------------
   // Stage 10: gain multiply
