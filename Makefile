@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 HIST_BINS ?= 8
 
 # Function checks run by CI
-SIGNOFF_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 DESIGN_CONFIG = $(CURDIR)/flow/config.mk
 WORK_HOME     = $(CURDIR)/build/flow
@@ -19,6 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD = openroad -no_init -exit
 
 .PHONY: all synth floorplan place cts route finish ci function early \
+        check-model check-reserved test-reserved-check \
         check-placed check-floorplan test-floorplan-check power-sources \
         layout-png clean
 
@@ -82,6 +83,25 @@ test-floorplan-check:
 	grep -q "^FAIL  routing layers" $(WORK_HOME)/wrong_top_layer.log
 	@echo "cases: 2 passed, 0 failed"
 
+# Model arithmetic, generated cases and the curve generator unit test
+check-model:
+	python3 model/check_model.py
+	python3 model/gen_cases.py --check
+	bash tests/unit/run_curve_gen.sh
+
+# Logic reserved for the B0 respin must survive synthesis
+SYNTH_NETLIST = $(RESULTS)/1_2_yosys.v
+
+check-reserved:
+	python3 scripts/check_reserved.py $(SYNTH_NETLIST)
+
+# A netlist without the overlay flip-flop of window 3 must fail
+test-reserved-check:
+	sed 's/meta_written\[26\]/meta_written_removed[26]/g' $(SYNTH_NETLIST) > $(WORK_HOME)/no_overlay.v
+	! python3 scripts/check_reserved.py $(WORK_HOME)/no_overlay.v > $(WORK_HOME)/no_overlay.log
+	grep -q "^FAIL overlay flip-flops of meta_written missing for windows \[3\]" $(WORK_HOME)/no_overlay.log
+	@echo "cases: 1 passed, 0 failed"
+
 # ----------------------------------------------------------------
 # Generated views
 # ----------------------------------------------------------------
@@ -102,8 +122,11 @@ layout-png:
 # ----------------------------------------------------------------
 
 ci:
+	$(MAKE) check-model
 	$(MAKE) function
 	$(MAKE) place
+	$(MAKE) check-reserved
+	$(MAKE) test-reserved-check
 	$(MAKE) check-placed
 	$(MAKE) early
 	$(MAKE) check-floorplan

@@ -104,14 +104,15 @@ Stage     Work                                                          Cycles
 2 to 3    Luminance, x and y position, zone and blend weights           2
 4         Curve bank addresses                                          1
 5 to 6    Curve bank read, capture register beside the macro pins       2
-7 to 8    Four curve evaluations                                        2
-9 to 10   Bilinear blend                                                2
+7 to 8    Four curve evaluations, four bilinear weights                 2
+9 to 10   Bilinear blend (four gain-by-weight products, then their sum) 2
 11 to 12  Gain multiply on R, G and B, clip                             2
 13        Lattice index and fraction, tetrahedron order, LUT addresses  1
 14 to 15  LUT bank read, capture register beside the macro pins         2
-16        Bank-to-vertex steering                                       1
-17 to 18  Differences and nine multiplies                               2
-19        Sum, round, clip to 10 bits                                   1
+16        Bank-to-vertex steering, vertex weights                       1
+17        Twelve partial products of vertex values by weights           1
+18        Sum and round                                                 1
+19        Clip to 10 bits                                               1
 20        Output register (skid buffer)                                 1
 ========  ============================================================  ======
 
@@ -119,6 +120,13 @@ The clock-to-output of the SRAMs is 5.3 to 5.45 ns at the slow corner, in a
 period of 7.518 ns, so only a capture register may follow a macro output
 (stages 6 and 15). These registers are placed within about 50 um of the macro
 pins. Vertex steering and every multiply get a stage of their own.
+
+The tone mapper evaluates each curve as (K[s]*(256-f) + K[s+1]*f) >> 8 and
+blends the four zone gains as one sum of gain-by-weight products with the
+bilinear weights (256-wx)(256-wy), wx(256-wy), (256-wx)wy and wx*wy. The gamut
+matcher weights the four vertices by 512-fp, fp-fq, fq-ft and ft, which are
+never negative. Neither truncates before its final shift, so both give
+exactly the results of the formulas in section 3.
 
 3 Arithmetic
 ============
