@@ -21,7 +21,8 @@ OPENROAD = openroad -no_init -exit
 .PHONY: all synth floorplan place cts route finish ci function early \
         check-model check-reserved test-reserved-check \
         check-placed check-floorplan test-floorplan-check power-sources \
-        layout-png clean
+        layout-png check-clock test-clock-check check-topmetal2 \
+        test-topmetal2-check clean
 
 all: finish
 
@@ -100,6 +101,36 @@ test-reserved-check:
 	sed 's/meta_written\[26\]/meta_written_removed[26]/g' $(SYNTH_NETLIST) > $(WORK_HOME)/no_overlay.v
 	! python3 scripts/check_reserved.py $(WORK_HOME)/no_overlay.v > $(WORK_HOME)/no_overlay.log
 	grep -q "^FAIL overlay flip-flops of meta_written missing for windows \[3\]" $(WORK_HOME)/no_overlay.log
+	@echo "cases: 1 passed, 0 failed"
+
+# ----------------------------------------------------------------
+# Own layout checks
+# ----------------------------------------------------------------
+
+CLOCK_ODB  ?= $(RESULTS)/4_cts.odb
+CLOCK_SPEF ?= $(RESULTS)/6_final.spef
+
+check-clock:
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD) scripts/check_clock.tcl
+
+# The ring clock meets 3.0 ns, so a limit of 1.0 ns must fail it
+test-clock-check:
+	! CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_LATENCY_LIMIT_NS=1.0 \
+	  $(OPENROAD) scripts/check_clock.tcl > $(WORK_HOME)/tight_latency.log
+	grep -q "^FAIL  func   clk_ring .* (limit 1.00)" $(WORK_HOME)/tight_latency.log
+	@echo "cases: 1 passed, 0 failed"
+
+TOPMETAL2_GDS ?= $(RESULTS)/6_final.gds
+PYTHON_EXE    ?= python3
+
+check-topmetal2:
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(TOPMETAL2_GDS)
+
+# Two wide TopMetal2 lines 3 um apart must fail the spacing rule
+test-topmetal2-check:
+	$(PYTHON_EXE) tests/cases/topmetal2/make_case.py $(WORK_HOME)/topmetal2_case.gds
+	! $(PYTHON_EXE) scripts/check_topmetal2.py $(WORK_HOME)/topmetal2_case.gds > $(WORK_HOME)/topmetal2_case.log
+	grep -q "^FAIL  TM2.bR" $(WORK_HOME)/topmetal2_case.log
 	@echo "cases: 1 passed, 0 failed"
 
 # ----------------------------------------------------------------

@@ -23,7 +23,7 @@ testbench. The findings are listed below, serious ones first.
 |      | core is 2,093 um wide,         |          | still 511 um inside the halos  |                                  |
 |      | narrower than a row.           |          | at 0.35 mm2.                   |                                  |
 +------+--------------------------------+----------+--------------------------------+----------------------------------+
-| R2   | The 16 overlay bits were       | Serious  | Both copies of every metadata  | ``scripts/check_reserved.tcl``   |
+| R2   | The 16 overlay bits were       | Serious  | Both copies of every metadata  | ``scripts/check_reserved.py``    |
 |      | written but never read and the |          | entry are readable, and STATUS | on the A0 netlist (32 overlay    |
 |      | reserved status bit was        |          | bit 15 shares read-data bit 15 | flip-flops and the status read   |
 |      | constant 0, so flat synthesis  |          | with other registers.          | path). ``+test=tables`` reads    |
@@ -130,9 +130,9 @@ A second reading of the fixed plan found four further cases, listed below.
 |      | copy, which was then never     |          |                                |                              |
 |      | used.                          |          |                                |                              |
 +------+--------------------------------+----------+--------------------------------+------------------------------+
-| R16  | Once overlay pixels are        | Serious  | The build normalizes by the    | Unit test of the curve       |
-|      | skipped, a zone's histogram    |          | actual sum, floor(2^28/S), and | generator, not yet written.  |
-|      | can hold only part of the      |          | keeps the previous curve, or   |                              |
+| R16  | Once overlay pixels are        | Serious  | The build normalizes by the    | Curve generator unit test    |
+|      | skipped, a zone's histogram    |          | actual sum, floor(2^28/S), and | ``run_curve_gen.sh``, with   |
+|      | can hold only part of the      |          | keeps the previous curve, or   | partial and empty zones.     |
 |      | zone's pixels, or none. A      |          | unity before the first valid   |                              |
 |      | curve normalized by the zone   |          | build, when the sum is zero.   |                              |
 |      | size then fell short of full   |          |                                |                              |
@@ -159,5 +159,4 @@ A second reading of the fixed plan found four further cases, listed below.
 
 Part of the coverage does not exist yet. The global route for R1 and the
 checks for R3 and R10 belong to the first full layout pass, which has not yet
-run. The unit test of the curve generator for R16 is not yet written. R18 can
-be shown only by the B0 revision, which is not yet built.
+run. R18 can be shown only by the B0 revision, which is not yet built.

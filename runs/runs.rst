@@ -1,0 +1,26 @@
+.. ----------------------------------------------------------------
+.. runs.rst    Table of flow runs
+.. ----------------------------------------------------------------
+
+==========
+Flow runs
+==========
+
+Every run of the flow on the full design is listed below. Slack is at the
+slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns setup uncertainty, and
+hold at the fast corner. Before the clock tree, clocks are ideal and wires are
+estimated from placement. Area is the standard-cell area reported by detailed
+placement, macros included in the utilization.
+
+=====  ===============  ==========  ==========  =========  ===============  =====  ==========================
+Run    Stage reached    WNS (ns)    TNS (ns)    Hold (ns)  GR overflow      DRC    Area
+=====  ===============  ==========  ==========  =========  ===============  =====  ==========================
+r01    synthesis        n/a         n/a         n/a        n/a              n/a    42,507 logic cells (8 bins)
+r02    global route     -1.43       -21.77 [1]  -0.28      109              n/a    53.0% at floorplan
+r03    placement        -0.26       -1.72       -0.24      not run          n/a    55% placed, 49,595 logic
+=====  ===============  ==========  ==========  =========  ===============  =====  ==========================
+
+[1] summed over the 20 worst endpoints of each path group only.
+
+Records: ``r01_hist_bins.rst``, ``r02_first_place.rst``,
+``r03_datapath_stages.rst``.
