@@ -18,9 +18,13 @@ Run    Stage reached    WNS (ns)    TNS (ns)    Hold (ns)  GR overflow      DRC 
 r01    synthesis        n/a         n/a         n/a        n/a              n/a    42,507 logic cells (8 bins)
 r02    global route     -1.43       -21.77 [1]  -0.28      109              n/a    53.0% at floorplan
 r03    placement        -0.26       -1.72       -0.24      not run          n/a    55% placed, 49,595 logic
+r04    global rt [2]    -0.532      -19.6       -0.079     70 (stopped)     n/a    57% after the tree
 =====  ===============  ==========  ==========  =========  ===============  =====  ==========================
 
 [1] summed over the 20 worst endpoints of each path group only.
 
+[2] slack after the post-tree repair; global route stopped while its overflow
+had settled near 70.
+
 Records: ``r01_hist_bins.rst``, ``r02_first_place.rst``,
-``r03_datapath_stages.rst``.
+``r03_datapath_stages.rst``, ``r04_first_tree.rst``.

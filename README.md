@@ -13,8 +13,10 @@ with 14 SRAMs, as revision A0 with spare cells, to be respun in metal only as B0
 ![Placed layout](runs/placed.png)
 
 The block is **not signed off**. The full-size RTL passes its testbench and the
-mutant and coverage bars, and the design is carried through global placement.
-Clock tree, routing, GDS and the B0 respin have not been run.
+mutant and coverage bars, and the design is carried through placement (worst
+setup slack -0.26 ns, run r03) and a first clock tree and global route (r04).
+Detailed routing, GDS, the whole sign-off, spare cells and the B0 respin have
+not been run. Open items with their figures are listed in `signoff/pending`.
 
 ## Targets
 
@@ -25,14 +27,14 @@ and the run that produced each. Runs are described under `runs/`.
 |------------------------------------------|--------------------------------|----------------------------------|----------------|
 | Throughput                               | at least 1.0 pixel per cycle   | 1.0                              | bench workload |
 | Pixel latency                            | constant, at most 22 cycles    | 20, constant                     | bench workload |
-| Setup, slow corner, `func`               | met after routing              | see runs table (placement only)  | r02            |
+| Setup, slow corner, `func`               | met after routing              | -0.26 ns after placement         | r03            |
 | Hold, fast corner                        | met after routing              | not run                          |                |
-| Clock insertion delay                    | at most 3.0 ns                 | not run (no clock tree)          |                |
-| Clock skew                               | at most 0.6 ns                 | not run (no clock tree)          |                |
+| Clock insertion delay                    | at most 3.0 ns                 | 4.755 ns (miss)                  | r04            |
+| Clock skew                               | at most 0.6 ns                 | 1.000 ns (miss)                  | r04            |
 | Idle standard-cell power                 | at most 15% of full load       | not run                          |                |
 | Static IR drop                           | at most 3% per rail            | not run                          |                |
 | Spare cells                              | 2%, five kinds, 150 um         | not inserted yet                 |                |
-| Cell count (estimate)                    | about 31,000                   | 42,507 logic cells at 8 bins     | r01            |
+| Cell count (estimate)                    | about 31,000                   | 49,595 logic cells at 8 bins     | r03            |
 
 ## Layout of the repository
 
@@ -70,4 +72,10 @@ Further checks of the project: `python3 model/check_model.py` (model arithmetic)
 `python3 model/gen_cases.py --check` (cases match the generator),
 `tests/unit/run_curve_gen.sh` (curve generator against the model, including
 partial and empty histograms), `python3 scripts/check_reserved.py NETLIST`
-(the logic reserved for B0 is kept by synthesis).
+(the logic reserved for B0 is kept by synthesis), `make check-clock` (clock
+insertion delay and skew), `make check-topmetal2` (no TopMetal2 shape, TM2.bR).
+
+The sign-off limits plan 62,000 cells, twice the specification's estimate of
+31,000. The design is sized to the specification's figure as far as the
+histogram bins allow (run r01); the size check itself is looser than the
+specification by that factor.
