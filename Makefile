@@ -20,7 +20,8 @@ OPENROAD = openroad -no_init -exit
 
 .PHONY: all synth floorplan place cts route finish ci function early \
         check-model check-reserved test-reserved-check \
-        check-placed check-floorplan test-floorplan-check power-sources \
+        check-placed check-floorplan test-floorplan-check check-spares \
+        test-spares-check power-sources \
         layout-png check-clock test-clock-check check-topmetal2 \
         test-topmetal2-check clean
 
@@ -84,6 +85,18 @@ test-floorplan-check:
 	grep -q "^FAIL  routing layers" $(WORK_HOME)/wrong_top_layer.log
 	@echo "cases: 2 passed, 0 failed"
 
+check-spares:
+	PLACED_ODB=$(PLACED) $(OPENROAD) scripts/check_spares.tcl
+
+# Spares removed and a group clock moved must fail on those items
+test-spares-check:
+	PLACED_ODB=$(PLACED) CASE_ODB=$(WORK_HOME)/no_spares.odb \
+	  $(OPENROAD) tests/cases/spares/remove.tcl
+	! PLACED_ODB=$(WORK_HOME)/no_spares.odb $(OPENROAD) scripts/check_spares.tcl > $(WORK_HOME)/no_spares.log
+	grep -q "^FAIL  distance sg13g2_inv" $(WORK_HOME)/no_spares.log
+	grep -q "^FAIL  overlay group" $(WORK_HOME)/no_spares.log
+	@echo "cases: 1 passed, 0 failed"
+
 # Model arithmetic, generated cases and the curve generator unit test
 check-model:
 	python3 model/check_model.py
@@ -134,6 +147,56 @@ test-topmetal2-check:
 	@echo "cases: 1 passed, 0 failed"
 
 # ----------------------------------------------------------------
+# Own simulations
+# ----------------------------------------------------------------
+
+.PHONY: check-fourstate check-fourstate-synth test-fourstate-check \
+        check-scan test-scan-check
+
+FOURSTATE_BAD = build/fourstate/no_tx_valid_reset
+SCAN_DIR      = build/scan
+
+# Control outputs known from the assertion of both resets on, RTL
+check-fourstate:
+	tests/fourstate/run.sh
+
+# The same on the synthesized netlist with the kit's cell models
+check-fourstate-synth:
+	tests/fourstate/run.sh --netlist $(SYNTH_NETLIST) --name synth
+
+# RTL whose link send valid has lost its reset must fail on both links
+test-fourstate-check:
+	rm -rf $(FOURSTATE_BAD)_rtl
+	mkdir -p $(FOURSTATE_BAD)_rtl
+	cp rtl/*.sv $(FOURSTATE_BAD)_rtl/
+	sed -i "/^      tx_valid      <= 1'b0;$$/d" $(FOURSTATE_BAD)_rtl/exchange_link.sv
+	! cmp -s rtl/exchange_link.sv $(FOURSTATE_BAD)_rtl/exchange_link.sv
+	! tests/fourstate/run.sh --rtl $(FOURSTATE_BAD)_rtl --name no_tx_valid_reset > $(FOURSTATE_BAD).log
+	grep -q "^FAIL xw_tx_valid " $(FOURSTATE_BAD).log
+	grep -q "^FAIL xe_tx_valid " $(FOURSTATE_BAD).log
+	@echo "cases: 1 passed, 0 failed"
+
+# Shift through the eight chains of the netlist written from the placed
+# database (into build/scan/, never committed)
+check-scan:
+	tests/scan/run.sh --odb $(PLACED) --dir $(SCAN_DIR)
+
+# Two scan inputs of chain 3 swapped, and one of chain 5 cut, must fail
+# on their own chain only
+test-scan-check:
+	mkdir -p $(SCAN_DIR)
+	PLACED_ODB=$(PLACED) SCAN_DIR=$(SCAN_DIR) $(OPENROAD) tests/scan/write_netlist.tcl > $(SCAN_DIR)/write_netlist.log
+	python3 tests/scan/break_chain.py swap $(SCAN_DIR)/placed.v $(SCAN_DIR)/chain_order.txt $(SCAN_DIR)/swapped.v 3 100 400
+	! tests/scan/run.sh --odb $(PLACED) --dir $(SCAN_DIR) --netlist $(SCAN_DIR)/swapped.v > $(SCAN_DIR)/swapped.log
+	grep -q "^FAIL chain 3 .* the pattern comes out after [0-9]* shifts" $(SCAN_DIR)/swapped.log
+	test "$$(grep -c '^PASS chain' $(SCAN_DIR)/swapped.log)" -eq 7
+	python3 tests/scan/break_chain.py cut $(SCAN_DIR)/placed.v $(SCAN_DIR)/chain_order.txt $(SCAN_DIR)/cut.v 5 350
+	! tests/scan/run.sh --odb $(PLACED) --dir $(SCAN_DIR) --netlist $(SCAN_DIR)/cut.v > $(SCAN_DIR)/cut.log
+	grep -q "^FAIL chain 5 .* the pattern comes out at no shift count" $(SCAN_DIR)/cut.log
+	test "$$(grep -c '^PASS chain' $(SCAN_DIR)/cut.log)" -eq 7
+	@echo "cases: 2 passed, 0 failed"
+
+# ----------------------------------------------------------------
 # Generated views
 # ----------------------------------------------------------------
 
@@ -154,14 +217,21 @@ layout-png:
 
 ci:
 	$(MAKE) check-model
+	$(MAKE) check-fourstate
+	$(MAKE) test-fourstate-check
 	$(MAKE) function
 	$(MAKE) place
 	$(MAKE) check-reserved
 	$(MAKE) test-reserved-check
+	$(MAKE) check-fourstate-synth
+	$(MAKE) check-scan
+	$(MAKE) test-scan-check
 	$(MAKE) check-placed
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) test-floorplan-check
+	$(MAKE) check-spares
+	$(MAKE) test-spares-check
 
 clean:
 	rm -rf $(WORK_HOME)

@@ -80,6 +80,10 @@ export PLACE_DENSITY = 0.62
 # Chains are stitched once the first global placement gives locations.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_chains.tcl
 
+# Spares go in after repair, so that no buffer lands on their tie nets,
+# and before detailed placement, which legalizes them.
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+
 # Buffers added by repair get no supply until they are connected again.
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 

@@ -96,3 +96,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops replace the registers at the floorplan and the chains are stitched after placement"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["spare_*"]
+reason = "spare cells have their inputs tied low until a metal-only change connects them"

@@ -71,3 +71,16 @@ puts [format "Outline: cells %.0f um2 with %d tie cells, macros %.0f um2, ABC bu
 puts [format "Outline: core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
   $core_width $core_height $die_width $die_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# ----------------------------------------------------------------
+# Registers kept for the B0 respin
+# ----------------------------------------------------------------
+
+# The window ID one stage ahead of the increment enable has no load in
+# A0, so the floorplan's dead-logic removal would delete it. B0 selects the
+# overlay bit from it with spare muxes.
+foreach inst [$block getInsts] {
+  if {[string match "u_zone_stats.tally_window*" [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
