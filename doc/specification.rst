@@ -105,7 +105,7 @@ Stage     Work                                                          Cycles
 4         Curve bank addresses                                          1
 5 to 6    Curve bank read, capture register beside the macro pins       2
 7 to 8    Four curve evaluations, four bilinear weights                 2
-9 to 10   Bilinear blend (four gain-by-weight products, then their sum) 2
+9 to 10   Bilinear blend (gain-by-weight products, then their sum)      2
 11 to 12  Gain multiply on R, G and B, clip                             2
 13        Lattice index and fraction, tetrahedron order, LUT addresses  1
 14 to 15  LUT bank read, capture register beside the macro pins         2
@@ -766,25 +766,26 @@ TopMetal1 pins. The drops of the chip's grid and the block's grid add, so the
 ==========
 
 The targets are those of the specification, at the slow corner (1.08 V,
-125 C, with 5% OCV) unless stated. They are listed below. No layout exists
-yet, so every result is still to be measured.
+125 C, with 5% OCV) unless stated. They are listed below with the latest
+figure and the run that gave it (runs are recorded with the design's run
+table). No routed layout exists yet, so the routed figures are still open.
 
-===============================  ========================================  ==============
+===============================  ========================================  ===========================
 Target                           Limit                                     Result
-===============================  ========================================  ==============
-Setup and hold                   Met in ``func`` and ``shift``, hold also  To be measured
-                                 at the fast corner
-Pixel latency                    Constant, at most 22 cycles (design 20)   To be measured
-Throughput                       At least 1.0 pixel per cycle              To be measured
-Clock insertion delay            At most 3.0 ns                            To be measured
-Clock skew                       At most 0.6 ns                            To be measured
-Idle standard-cell power         At most 15% of full load                  To be measured
-Static IR drop                   At most 3% per rail                       To be measured
-Spare cells                      At least 2% of instances, five kinds,     To be measured
-                                 150 um to every flip-flop
-B0 changes                       At most 30 gates each, layers through     To be measured
+===============================  ========================================  ===========================
+Setup and hold                   Met in ``func`` and ``shift``, hold also  Not met yet: -0.532 ns
+                                 at the fast corner                        setup after the tree (r04)
+Pixel latency                    Constant, at most 22 cycles (design 20)   20, constant (bench)
+Throughput                       At least 1.0 pixel per cycle              1.0 (bench)
+Clock insertion delay            At most 3.0 ns                            4.755 ns, miss (r04)
+Clock skew                       At most 0.6 ns                            1.000 ns, miss (r04)
+Idle standard-cell power         At most 15% of full load                  Not measured
+Static IR drop                   At most 3% per rail                       Not measured
+Spare cells                      At least 2% of instances, five kinds,     2.99%, five kinds, 112 um
+                                 150 um to every flip-flop                 (spare placement run)
+B0 changes                       At most 30 gates each, layers through     Not built
                                  Cont identical to A0
-===============================  ========================================  ==============
+===============================  ========================================  ===========================
 
 Throughput is the number of pixels accepted divided by the number of cycles in
 which ``vin_tvalid`` was high, with ``vout_tready`` held high and the source

@@ -299,21 +299,25 @@ module fourstate_tb;
   task automatic report();
     int passed;
     int failed;
+    int skipped;
     passed = 0;
     failed = 0;
+    skipped = 0;
     $display("Reset %0.1f ns from 0 ns, released at %0.3f ns, %0d ring cycles idle after",
              reset_ns, release_at, ring_cycles);
     for (int i = 0; i < N_OUT; i++) begin
       string detail;
       bit    bad;
+      bit    unchecked;
       bad = (n_unknown[i] != 0) || reset_low_bad[i];
+      unchecked = !bad && (out_valid[i] >= 0) && (n_sampled[i] == 0);
       if (n_unknown[i] != 0) begin
         string when;
         if (first_bad[i] < release_at) when = "in reset"; else when = "after release";
         detail = $sformatf("X or Z in %0d of %0d samples, first at %0.3f ns (%s)",
                            n_unknown[i], n_sampled[i], first_bad[i], when);
       end else if (out_valid[i] >= 0 && n_sampled[i] == 0) begin
-        detail = $sformatf("%s never high, nothing to check", out_name[out_valid[i]]);
+        detail = $sformatf("not checked, %s never high while idle", out_name[out_valid[i]]);
       end else begin
         detail = $sformatf("known in all %0d samples from %0.3f ns", n_sampled[i], first_sample[i]);
       end
@@ -324,10 +328,10 @@ module fourstate_tb;
           detail = {detail, ", low in reset"};
         end
       end
-      $display("%s %-15s %s", bad ? "FAIL" : "PASS", out_name[i], detail);
-      if (bad) failed++; else passed++;
+      $display("%s %-15s %s", bad ? "FAIL" : (unchecked ? "SKIP" : "PASS"), out_name[i], detail);
+      if (bad) failed++; else if (unchecked) skipped++; else passed++;
     end
-    $display("%0d passed, %0d failed", passed, failed);
+    $display("%0d passed, %0d failed, %0d skipped", passed, failed, skipped);
     if (failed != 0) begin
       $fatal(1, "control outputs unknown after reset");
     end

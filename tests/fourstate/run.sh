@@ -103,8 +103,8 @@ fi
 status=0
 timeout 1800 vvp -n "$work/sim" "+reset_ns=$reset_ns" "+ring_cycles=$ring_cycles" \
     > "$work/run.log" 2>&1 || status=$?
-grep -E '^(PASS|FAIL|Reset) ' "$work/run.log" || true
-summary="$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$work/run.log" | tail -n 1 || true)"
+grep -E '^(PASS|FAIL|SKIP|Reset) ' "$work/run.log" || true
+summary="$(grep -E '^[0-9]+ passed, [0-9]+ failed(, [0-9]+ skipped)?$' "$work/run.log" | tail -n 1 || true)"
 if [ -z "$summary" ]; then
     echo "FAIL no summary, simulation exit $status (see $work/run.log)"
     tail -n 20 "$work/run.log"
@@ -112,6 +112,6 @@ if [ -z "$summary" ]; then
     exit 1
 fi
 echo "$summary"
-if [ "$status" -ne 0 ] || [[ "$summary" != *" passed, 0 failed" ]]; then
+if [ "$status" -ne 0 ] || [[ "$summary" != *" passed, 0 failed"* ]]; then
     exit 1
 fi
