@@ -200,12 +200,6 @@ proc centre {insts} {
 # The registered overlay bit must load and hold with its pixel during
 # a stall, so its flip-flops take the statistics unit's gated clock.
 set anchors [list [driver u_zone_stats.count_enable]]
-foreach bit {0 1 2 3} {
-  set net [$block findNet "u_zone_stats.tally_window\\\[$bit\\\]"]
-  if {$net ne "NULL"} {
-    lappend anchors [driver [$net getName]]
-  }
-}
 set gated [$block findNet u_zone_stats.gclk]
 if {$gated eq "NULL"} {
   utl::error FLW 34 "Spare cells: the gated clock u_zone_stats.gclk is missing"
@@ -213,6 +207,18 @@ if {$gated eq "NULL"} {
 
 lassign [centre $anchors] x y
 set point [nearest_free $x $y [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+
+# The window-ID registers have no load in A0, so the placer leaves them
+# anywhere. They are moved beside the increment enable, where B0 selects
+# the overlay bit from them, and detailed placement legalizes them.
+foreach bit {0 1 2 3} {
+  set net [$block findNet "u_zone_stats.tally_window\\\[$bit\\\]"]
+  if {$net ne "NULL"} {
+    set register [driver [$net getName]]
+    $register setLocation {*}$point
+  }
+}
+
 set masters [concat [lrepeat 16 sg13g2_mux2_1] [lrepeat 2 sg13g2_sdfrbpq_1] \
   sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1]
 spare_cells overlay $masters {*}$point $gated
