@@ -777,12 +777,12 @@ Setup and hold                   Met in ``func`` and ``shift``, hold also  Not m
                                  at the fast corner                        setup after the tree (r04)
 Pixel latency                    Constant, at most 22 cycles (design 20)   20, constant (bench)
 Throughput                       At least 1.0 pixel per cycle              1.0 (bench)
-Clock insertion delay            At most 3.0 ns                            4.755 ns, miss (r04)
-Clock skew                       At most 0.6 ns                            1.000 ns, miss (r04)
+Clock insertion delay            At most 3.0 ns                            4.043 ns, miss (r05)
+Clock skew                       At most 0.6 ns                            0.994 ns, miss (r05)
 Idle standard-cell power         At most 15% of full load                  Not measured
 Static IR drop                   At most 3% per rail                       Not measured
 Spare cells                      At least 2% of instances, five kinds,     2.99%, five kinds, 112 um
-                                 150 um to every flip-flop                 (spare placement run)
+                                 150 um to every flip-flop                 (r06)
 B0 changes                       At most 30 gates each, layers through     Not built
                                  Cont identical to A0
 ===============================  ========================================  ===========================

@@ -93,7 +93,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
 # The kit's fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+
+# Clock gates are moved to the centre of their loads before the tree.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 
 # Port budgets follow the built tree, so timing is repaired only after
 # the constraints are read again in the hook.

@@ -15,8 +15,7 @@ with 14 SRAMs, as revision A0 with spare cells, to be respun in metal only as B0
 The block is **not signed off**. The full-size RTL passes its testbench and the
 mutant and coverage bars, and the design is carried through placement (worst
 setup slack -0.26 ns, run r03) and a first clock tree and global route (r04).
-Detailed routing, GDS, the whole sign-off, spare cells and the B0 respin have
-not been run. Open items with their figures are listed in `signoff/pending`.
+Detailed routing, GDS, the whole sign-off and the B0 respin have not been run. Open items with their figures are listed in `signoff/pending`.
 
 ## Targets
 
@@ -29,11 +28,11 @@ and the run that produced each. Runs are described under `runs/`.
 | Pixel latency                            | constant, at most 22 cycles    | 20, constant                     | bench workload |
 | Setup, slow corner, `func`               | met after routing              | -0.26 ns after placement         | r03            |
 | Hold, fast corner                        | met after routing              | not run                          |                |
-| Clock insertion delay                    | at most 3.0 ns                 | 4.755 ns (miss)                  | r04            |
-| Clock skew                               | at most 0.6 ns                 | 1.000 ns (miss)                  | r04            |
+| Clock insertion delay                    | at most 3.0 ns                 | 4.043 ns (miss)                  | r05            |
+| Clock skew                               | at most 0.6 ns                 | 0.994 ns (miss)                  | r05            |
 | Idle standard-cell power                 | at most 15% of full load       | not run                          |                |
 | Static IR drop                           | at most 3% per rail            | not run                          |                |
-| Spare cells                              | 2%, five kinds, 150 um         | not inserted yet                 |                |
+| Spare cells                              | 2%, five kinds, 150 um         | 2.99%, five kinds, 111.5 um      | r06            |
 | Cell count (estimate)                    | about 31,000                   | 49,595 logic cells at 8 bins     | r03            |
 
 ## Layout of the repository
