@@ -298,12 +298,15 @@ lost. The outcome wherever two requests can meet is given below.
 |                                  | withheld ready for about a frame, and the next set       |
 |                                  | replaces the mixed one.                                  |
 +----------------------------------+----------------------------------------------------------+
-| Pixel read and a table access at | The pixel read wins. The table access is granted at an   |
-| a LUT bank                       | edge at which no pixel reads that bank, and read data    |
-|                                  | returns in the next cycle.                               |
+| Pixel read and a table access at | The pixel read wins. The table access is granted only    |
+| a LUT bank                       | while no pixel at stage 13 or 14 uses that bank, whether |
+|                                  | or not the pipeline advances, and a table read is        |
+|                                  | captured once no pixel at stage 15 still needs the       |
+|                                  | bank's capture register.                                 |
 +----------------------------------+----------------------------------------------------------+
-| Table access while a pixel waits | The access waits. If it is not granted within 1024 core  |
-| at stage 14                      | cycles, it is cancelled with error 2 and nothing is      |
+| Table access while a pixel waits | The access to a bank that the pixel uses waits. If it is |
+| at stage 13 or 14                | not granted within 1024 core cycles, it is cancelled     |
+|                                  | with error 2 and nothing is                              |
 |                                  | written. The ring stays usable, and the retried access   |
 |                                  | succeeds once the output moves.                          |
 +----------------------------------+----------------------------------------------------------+

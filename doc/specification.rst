@@ -366,8 +366,9 @@ Node (r, g, b), with each index from 0 to 8, is held in bank
 table*128 + (r >> 1)*25 + (g >> 1)*5 + (b >> 1). A word holds the node's three
 16-bit fields, R in bits 15:0, G in bits 31:16 and B in bits 47:32. Bank 0
 holds 125 nodes of each table and bank 7 holds 64. The ring writes one field
-at a time through the bit mask. A table access is granted only at an edge
-where no pixel reads that bank and no pixel waits at stage 14.
+at a time through the bit mask. A table access is granted only while no
+pixel at stage 13 or 14 uses that bank, whether or not the pipeline advances,
+so the grant does not depend on the advance enable of the same cycle.
 
 4.4 Stats banks
 ---------------
@@ -773,8 +774,8 @@ table). No routed layout exists yet, so the routed figures are still open.
 ===============================  ========================================  ===========================
 Target                           Limit                                     Result
 ===============================  ========================================  ===========================
-Setup and hold                   Met in ``func`` and ``shift``, hold also  Not met yet: -0.532 ns
-                                 at the fast corner                        setup after the tree (r04)
+Setup and hold                   Met in ``func`` and ``shift``, hold also  Not met yet: -0.574 ns
+                                 at the fast corner                        setup after the tree (r05)
 Pixel latency                    Constant, at most 22 cycles (design 20)   20, constant (bench)
 Throughput                       At least 1.0 pixel per cycle              1.0 (bench)
 Clock insertion delay            At most 3.0 ns                            4.043 ns, miss (r05)

@@ -410,15 +410,17 @@ module config_regs #(
         if (!select_table) begin
           acc_err <= address_error ? ERROR_ADDRESS : ERROR_NONE;
           acc_rdata <= (address_error || command_write) ? 16'd0 : read_word;
+        end else begin
+          acc_rdata <= 16'd0;
         end
       end
+      // The grant arrives late in the cycle from the pixel pipeline's advance,
+      // so it steers only the error code and the read word is cleared up front.
       ACCESS_TABLE: begin
         if (tbl_gnt) begin
           acc_err <= ERROR_NONE;
-          acc_rdata <= 16'd0;
         end else if (wait_count == WAIT_LAST) begin
           acc_err <= ERROR_BUSY;
-          acc_rdata <= 16'd0;
         end
       end
       ACCESS_TABLE_READ: begin

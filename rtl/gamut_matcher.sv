@@ -182,10 +182,8 @@ module gamut_matcher (
   end
 
   logic [7:0]  pixel_read;
-  logic        pixel_waits;
 
   assign pixel_read  = {8{valid[13] & advance}} & s13_used;
-  assign pixel_waits = valid[14] & ~advance;
 
   logic [7:0]  s14_used;
   logic [11:0] s14_vertex_bank;
@@ -258,7 +256,10 @@ module gamut_matcher (
     end
   end
 
-  assign bank_free     = ~pixel_read[table_bank] & ~pixel_waits;
+  // A bank is refused to the table port while a pixel at stage 13 or 14 uses
+  // it, whether or not the pipeline advances, so that advance stays off the
+  // grant path to the macro pins and the register bank.
+  assign bank_free     = ~(valid[13] & s13_used[table_bank]) & ~(valid[14] & s14_used[table_bank]);
   assign capture_safe  = advance | ~valid[15] | ~s15_used[table_bank];
   assign table_access  = (table_state == TABLE_ACCESS) & tbl_req & bank_free;
   assign table_capture = (table_state == TABLE_CAPTURE) & tbl_req & capture_safe;

@@ -63,5 +63,4 @@ at 0.08 pF, a nand2_1 at 0.12 pF and a nor2_1 at 0.09 pF take 3.2 ns of the
 r05 the worst path after repair lies elsewhere, but those runs had no spares.
 The grant can be taken from the stage occupancy alone (a bank is refused
 whenever a pixel at stage 13 or 14 uses it, whatever ``advance`` does), which
-removes ``advance`` from the path. That change is not made yet, so the
-placement bar is missed at this point by 0.13 ns.
+removes ``advance`` from the path. That change is made in r07.

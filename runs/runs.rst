@@ -21,6 +21,7 @@ r03    placement        -0.26       -1.72       -0.24      not run          n/a 
 r04    global rt [2]    -0.532      -19.6       -0.079     70 (stopped)     n/a    57% after the tree
 r05    clock tree       -0.574      -22.0       +0.030     not run          n/a    not read
 r06    placement        -0.51       -10.31      -0.30      not run          n/a    2.99% spares, check 11 of 11
+r07    placement        -0.02       -0.02       -0.30      not run          n/a    56% placed, with spares
 =====  ===============  ==========  ==========  =========  ===============  =====  ==========================
 
 [1] summed over the 20 worst endpoints of each path group only.
@@ -30,4 +31,4 @@ had settled near 70.
 
 Records: ``r01_hist_bins.rst``, ``r02_first_place.rst``,
 ``r03_datapath_stages.rst``, ``r04_first_tree.rst``, ``r05_clock_tree.rst``,
-``r06_spares.rst``.
+``r06_spares.rst``, ``r07_table_grant.rst``.

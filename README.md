@@ -14,10 +14,9 @@ with 14 SRAMs, as revision A0 with spare cells, to be respun in metal only as B0
 
 The block is **not signed off**. The full-size RTL passes its testbench and the
 mutant and coverage bars, and the design is carried through placement and a
-first clock tree and global route (r04, r05). Placement met the 5% setup bar
-at -0.26 ns (r03) before spare cells were added, and reads -0.51 ns with
-them (r06), on a path from the pipeline's advance register into the LUT
-table port. Detailed routing, GDS, the whole sign-off and the B0 respin have
+first clock tree and global route (r04, r05). With the spare cells in, the
+placement reads -0.02 ns of worst setup slack at the slow corner (r07),
+inside the 5% bar. Detailed routing, GDS, the whole sign-off and the B0 respin have
 not been run. Open items with their figures are listed in `signoff/pending`.
 
 ## Targets
@@ -29,7 +28,7 @@ and the run that produced each. Runs are described under `runs/`.
 |------------------------------------------|--------------------------------|----------------------------------|----------------|
 | Throughput                               | at least 1.0 pixel per cycle   | 1.0                              | bench workload |
 | Pixel latency                            | constant, at most 22 cycles    | 20, constant                     | bench workload |
-| Setup, slow corner, `func`               | met after routing              | -0.51 ns placed, -0.574 ns after tree (no spares) | r06, r05 |
+| Setup, slow corner, `func`               | met after routing              | -0.02 ns placed; -0.574 ns after tree without spares | r07, r05 |
 | Hold, fast corner                        | met after routing              | +0.030 ns after tree, estimated  | r05            |
 | Clock insertion delay                    | at most 3.0 ns                 | 4.043 ns (miss)                  | r05            |
 | Clock skew                               | at most 0.6 ns                 | 0.994 ns (miss)                  | r05            |
