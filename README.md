@@ -62,12 +62,15 @@ SIGNOFF PASS signs the block off.
 
     make ci
 
-This runs the sign-off's lock, design, bench, coverage and mutant checks, the
-flow through global placement, a check of the placed database for unconstrained
-endpoints, unmatched constraints, illegal macros and unconnected supplies, the
-sign-off's early check on the placed database, and the floorplan check
-(`scripts/check_floorplan.tcl`) with its bad-input test. `.ci/run` installs what
-it needs and calls it.
+This runs the model checks and the curve generator's unit test, the four-state
+reset simulation, the sign-off's lock, design, bench, coverage and mutant
+checks, the flow through placement, the reserved-logic netlist check, the scan
+shift simulation through every chain, a check of the placed database for
+unconstrained endpoints, unmatched constraints, illegal macros and
+unconnected supplies, the sign-off's early check on the placed database, the
+floorplan check and the spare-cell check. Each of the project's own checks is
+also run once on a bad input that it must fail. `.ci/run` installs what it
+needs and calls it. A clean run takes about 19 minutes.
 
 Further checks of the project: `python3 model/check_model.py` (model arithmetic),
 `python3 model/gen_cases.py --check` (cases match the generator),
