@@ -166,6 +166,11 @@ module avezzano_tmo #(
   logic tone_busy;
   logic gamut_busy;
 
+  // The pixel gate clocks the stage flags and the output buffer. The
+  // stage and capture gates of the pixel units take clk_core itself:
+  // each of their enables needs a valid flag or a table request, which
+  // the pixel enable contains, so no clock passes two gates in series.
+  //
   // Open during reset so that the gated flag registers see it in
   // cycle-based simulation as well.
   assign pixel_enable = ~rst_n | s1_valid | luma_busy | tone_busy | gamut_busy | tbl_req | vout_tvalid;
@@ -479,6 +484,7 @@ module avezzano_tmo #(
   logic        s12_tsel;
 
   tone_mapper u_tone_mapper (
+    .clk_free            (clk_core),
     .clk                 (clk_pixel),
     .rst_n               (rst_n),
     .test_en             (scan_mode),
@@ -522,6 +528,7 @@ module avezzano_tmo #(
   logic [29:0] s19_rgb;
 
   gamut_matcher u_gamut_matcher (
+    .clk_free  (clk_core),
     .clk       (clk_pixel),
     .rst_n     (rst_n),
     .test_en   (scan_mode),

@@ -3,6 +3,9 @@
 // ----------------------------------------------------------------
 
 module gamut_matcher (
+  // Free-running core clock for the stage gates; clk is the pixel
+  // unit clock of the stage flags.
+  input  logic        clk_free,
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_en,
@@ -61,7 +64,7 @@ module gamut_matcher (
 
   for (genvar k = 13; k <= 19; k++) begin : g_stage_gate
     clock_gate u_gate (
-      .clk     (clk),
+      .clk     (clk_free),
       .enable  (stage_enable[k]),
       .test_en (test_en),
       .gclk    (gclk[k])
@@ -432,7 +435,7 @@ module gamut_matcher (
 
   for (genvar b = 0; b < 8; b++) begin : g_capture
     clock_gate u_gate (
-      .clk     (clk),
+      .clk     (clk_free),
       .enable  (capture_enable[b]),
       .test_en (test_en),
       .gclk    (capture_clk[b])

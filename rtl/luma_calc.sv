@@ -267,7 +267,7 @@ module luma_calc #(
   logic gclk_s3;
 
   clock_gate u_gate_s2 (
-    .clk     (clk),
+    .clk     (clk_input),
     .enable  (advance & s1_valid),
     .test_en (test_en),
     .gclk    (gclk_s2)
@@ -377,7 +377,7 @@ module luma_calc #(
   // ----------------------------------------------------------------
 
   clock_gate u_gate_s3 (
-    .clk     (clk),
+    .clk     (clk_input),
     .enable  (advance & s2_valid),
     .test_en (test_en),
     .gclk    (gclk_s3)

@@ -3,6 +3,9 @@
 // ----------------------------------------------------------------
 
 module tone_mapper (
+  // Free-running core clock for the stage gates; clk is the pixel
+  // unit clock of the stage flags.
+  input  logic         clk_free,
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_en,
@@ -76,7 +79,7 @@ module tone_mapper (
 
   for (genvar k = 4; k <= 12; k++) begin : g_stage_gate
     clock_gate u_gate (
-      .clk     (clk),
+      .clk     (clk_free),
       .enable  (stage_enable[k]),
       .test_en (test_en),
       .gclk    (gclk[k])
