@@ -4,8 +4,10 @@
 
 # Metal2 is held back most, because a crowded Metal2 slows detailed
 # routing far more than the extra length on the upper layers costs.
+# Metal3 keeps more, because the buses that turn from the macro
+# channels into the hub overflowed its horizontal capacity at 0.5.
 # The placer keeps the flat setting of the floorplan.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
