@@ -151,10 +151,12 @@ test-topmetal2-check:
 # ----------------------------------------------------------------
 
 .PHONY: check-fourstate check-fourstate-synth test-fourstate-check \
-        check-scan test-scan-check
+        check-scan test-scan-check check-idle-power test-idle-power-check
 
 FOURSTATE_BAD = build/fourstate/no_tx_valid_reset
 SCAN_DIR      = build/scan
+POWER_DIR     = build/power
+POWER_ODB    ?= $(RESULTS)/6_final.odb
 
 # Control outputs known from the assertion of both resets on, RTL
 check-fourstate:
@@ -196,6 +198,19 @@ test-scan-check:
 	test "$$(grep -c '^PASS chain' $(SCAN_DIR)/cut.log)" -eq 7
 	@echo "cases: 2 passed, 0 failed"
 
+# Idle against full-load standard-cell power, from the netlist of the
+# final database with the SPEF beside it (into build/power/, never
+# committed)
+check-idle-power:
+	tests/power/run.sh --odb $(POWER_ODB) --dir $(POWER_DIR)
+
+# The idle window with scan_mode high, every clock gate open, must fail
+test-idle-power-check:
+	mkdir -p $(POWER_DIR)
+	! tests/power/run.sh --odb $(POWER_ODB) --dir $(POWER_DIR) --case gates_open > $(POWER_DIR)/gates_open.log
+	grep -q "^FAIL idle power [0-9.]* mW of [0-9.]* mW full load ([0-9.]*%), limit 15%" $(POWER_DIR)/gates_open.log
+	@echo "cases: 1 passed, 0 failed"
+
 # ----------------------------------------------------------------
 # Generated views
 # ----------------------------------------------------------------
@@ -232,6 +247,30 @@ ci:
 	$(MAKE) test-floorplan-check
 	$(MAKE) check-spares
 	$(MAKE) test-spares-check
+
+# ----------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------
+
+# The whole flow to GDS, the sign-off command in both modes and the own
+# scripts on the final database. Every step runs even after a failure,
+# and the target fails if any of them did.
+FINAL       = $(RESULTS)/6_final.odb
+SIGNOFF_OUT = build/signoff/avezzano_tmo
+SIGNOFF_CORES ?= 8
+OWN_CHECKS  = check-model check-fourstate check-fourstate-synth check-reserved \
+              check-scan check-placed check-spares check-clock check-idle-power \
+              check-topmetal2
+
+.PHONY: signoff
+signoff:
+	$(MAKE) finish
+	status=0; \
+	signoff run signoff/avezzano_tmo.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check PLACED=$(FINAL) CLOCK_ODB=$(FINAL) POWER_ODB=$(FINAL) || { echo "FAIL  $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(WORK_HOME)

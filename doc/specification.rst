@@ -576,9 +576,16 @@ clock trunk runs north along the hub. The unit clock gates sit high in the
 tree, on the trunk. There is one each for the pixel pipeline, the zone
 statistics, the curve generator and the register bank, and one in the ring
 domain for everything except the ring's input stage. Each closes whenever its
-unit has nothing to do, and the stage clock gates of the pipeline follow below
-them. With ``vin_tvalid`` low and the ring quiet, only the trunk, the input
-stages and leakage remain.
+unit has nothing to do. The pipeline's unit gate clocks only its stage flags
+and the output buffer. The stage and capture gates of the pipeline hang on the
+trunk beside it rather than below it, because each of their enables already
+needs a valid flag or a table request that the unit enable contains. No clock
+therefore passes two gates. With ``vin_tvalid`` low and the ring quiet, only
+the trunk, the input stages and leakage remain.
+
+After the tree is built, buffers are put ahead of any gate whose whole branch
+arrives more than 0.45 ns before the latest core sink, which keeps the gated
+branches within the skew limit below.
 
 The standard-cell idle power must stay at or below 15% of full load, which is
 measured with the activity of the sustained workload. The clock tree must keep
