@@ -56,6 +56,7 @@ route:
 finish:
 	$(ORFS) route
 	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 # ----------------------------------------------------------------
 # Checks

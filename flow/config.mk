@@ -61,6 +61,7 @@ export CORE_ASPECT_WIDTH = 1.6
 export DIE_MARGIN        = 10
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/outline.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 export MAKE_TRACKS          = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL        = $(FLOW_SCRIPTS)/route_layers.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
@@ -103,7 +104,8 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN  = 0.05
+export SETUP_SLACK_MARGIN = 0.05
 
 # ----------------------------------------------------------------
 # Routing

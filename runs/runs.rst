@@ -22,6 +22,8 @@ r04    global rt [2]    -0.532      -19.6       -0.079     70 (stopped)     n/a 
 r05    clock tree       -0.574      -22.0       +0.030     not run          n/a    not read
 r06    placement        -0.51       -10.31      -0.30      not run          n/a    2.99% spares, check 11 of 11
 r07    placement        -0.02       -0.02       -0.30      not run          n/a    56% placed, with spares
+r08    clock tree       -0.031      -0.0        +0.030     not run          n/a    58% after the tree
+r09    GDS, sign-off    -4.269 [3]  -107 [3]    -0.162     0                20     984,240 um2 cells, 59%
 =====  ===============  ==========  ==========  =========  ===============  =====  ==========================
 
 [1] summed over the 20 worst endpoints of each path group only.
@@ -29,6 +31,10 @@ r07    placement        -0.02       -0.02       -0.30      not run          n/a 
 [2] slack after the post-tree repair; global route stopped while its overflow
 had settled near 70.
 
+[3] from the sign-off command on its own extraction, all endpoints, slow
+corner; hold is the worst of all corners. DRC counts the deck's markers.
+
 Records: ``r01_hist_bins.rst``, ``r02_first_place.rst``,
 ``r03_datapath_stages.rst``, ``r04_first_tree.rst``, ``r05_clock_tree.rst``,
-``r06_spares.rst``, ``r07_table_grant.rst``.
+``r06_spares.rst``, ``r07_table_grant.rst``, ``r08_gate_fold.rst``,
+``r09_first_route.rst`` (with ``r09_signoff.txt``).

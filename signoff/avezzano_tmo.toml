@@ -51,6 +51,11 @@ load_ff = 10
 # Macros
 # ------------------------------------------------------------------
 
+# A release leaves the kit's extra DRC rules out above 10,000 cells,
+# so the working runs do the same.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -77,6 +82,12 @@ modes  = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer of every clock it reaches"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_reset_sync_core.rst_sync"]
+modes  = ["func"]
+reason = "the synchronized core reset clears the ring bridge's core-ready flag at once, and its release reaches clk_ring through a two-flop reset synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_bridge.request", "u_ring_bridge.ack", "u_ring_bridge.core_free"]
 reason = "four-phase handshake of the ring bridge, each level held until the far side answers"
@@ -96,12 +107,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops replace the registers at the floorplan and the chains are stitched after placement"
-
-# ------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------
-
-[[allow]]
-what   = "constant_output"
-names  = ["spare_*"]
-reason = "spare cells have their inputs tied low until a metal-only change connects them"

@@ -34,6 +34,10 @@ proc snap {value pitch} {
 # one site short of the east edge, because place_macro shifts a macro by up
 # to a track to align its pins. R0 puts the SRAM pins on the south face and
 # MX on the north face, so that every row faces a logic channel.
+# Two macros side by side stand 12 sites apart. At 2 sites their
+# n-wells and buried n-layers broke NW.b1, NBL.c and NBL.d (run r09).
+set macro_gap [expr {12 * $site_width}]
+
 set rows {
   {R0 {u_stats_bank0}               {u_lut_bank0}}
   {MX {u_stats_bank1}               {u_lut_bank3}}
@@ -65,9 +69,9 @@ foreach row $rows gap [concat $gaps 0] {
     set inst  [find_macro $name]
     set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-    set x [expr {$x + $width + 2 * $site_width}]
+    set x [expr {$x + $width + $macro_gap}]
   }
-  set west_end [expr {$x - 2 * $site_width}]
+  set west_end [expr {$x - $macro_gap}]
 
   foreach name $east {
     set inst  [find_macro $name]
