@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = openroad -no_init -exit
 
-.PHONY: all synth floorplan place cts route finish ci function early \
+.PHONY: all synth floorplan place cts route finish eco ci function early \
         check-model check-reserved test-reserved-check \
         check-placed check-floorplan test-floorplan-check check-spares \
         test-spares-check power-sources \
@@ -57,6 +57,17 @@ finish:
 	$(ORFS) route
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+
+# Timing repair on the routed database with its extracted parasitics,
+# then the final report and GDS of the repaired database
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/avezzano_tmo/eco
+
+eco:
+	$(ORFS) finish
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # ----------------------------------------------------------------
 # Checks

@@ -7,9 +7,9 @@ Avezzano-TMO Integration Notes
 
 ``avezzano_tmo`` is delivered as a hard block with GDS, LEF, Liberty at the
 slow, typical and fast corners, a netlist, SPEF and one SDC for each mode.
-Its die is about 2,184 x 1,373 um, derived in the Avezzano-TMO Block
-Specification, section 10.1, from an estimated cell area. The outline is fixed
-at RTL freeze from the synthesized area. Signals route on Metal1 to Metal5
+Its die is 2,309.76 x 1,455.30 um (3.36 mm2), fixed at RTL freeze from the
+synthesized area as derived in the Avezzano-TMO Block Specification, section
+10.1. Signals route on Metal1 to Metal5
 inside the block, its supply pins are on TopMetal1, and TopMetal2 is left
 entirely to the chip.
 

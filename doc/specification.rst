@@ -659,22 +659,23 @@ closed.
 
 The core is sized first from the cell and macro area at 53% utilization and an
 aspect ratio of about 1.6:1, long east-west, and the die margins are added
-outside it. The standard-cell area below is an estimate until synthesis, and
-the outline is fixed at RTL freeze from the synthesized area. The derivation
+outside it. The outline is fixed at RTL freeze from the synthesized area of the
+frozen netlist, which counts the tie cells of the scan flip-flops and leaves
+out the buffers that synthesis inserts and placement removes. The derivation
 is given below.
 
 ==================  ======================  ===================================================================
 Quantity            Value                   Derivation
 ==================  ======================  ===================================================================
 Macro area          0.951 mm2               2 x 784.48 x 118.78 + 4 x 416.64 x 118.78 + 8 x 596.48 x 118.78 um2
-Standard-cell area  0.60 mm2                Estimate, replaced by the synthesized area
-Core area           2.93 mm2                (0.60 + 0.951) / 0.53
-Core width          2,163.84 um             sqrt(2.93 mm2 x 1.6), to the nearest of 4,508 sites of 0.48 um
-Core height         1,353.24 um             Core area / width, to the nearest of 358 rows of 3.78 um
-Utilization         53.0%                   (0.60 + 0.951) / (2,163.84 x 1,353.24 um2)
-Cell density        30%                     Standard cells over the core area left free by the macros
+Standard-cell area  0.786 mm2               Frozen netlist, 5,876 tie cells in, 0.476 mm2 of synthesis buffers out
+Core area           3.28 mm2                (0.786 + 0.951) / 0.53
+Core width          2,289.60 um             sqrt(3.28 mm2 x 1.6), to the nearest of 4,770 sites of 0.48 um
+Core height         1,432.62 um             Core area / width, to the nearest of 379 rows of 3.78 um
+Utilization         52.9%                   (0.786 + 0.951) / (2,289.60 x 1,432.62 um2)
+Cell density        34%                     Standard cells over the core area left free by the macros
 Die margin          10.08 um                On each side, outside the core
-Die                 2,184.00 x 1,373.40 um  3.00 mm2
+Die                 2,309.76 x 1,455.30 um  3.36 mm2
 ==================  ======================  ===================================================================
 
 10.2 Macro rows
@@ -698,7 +699,8 @@ Row             Pins face  Orientation  West slot                             Ea
 
 Row 1 sits within a cell row of the core's north edge, row 6 on its south
 edge, and every slot on the core's west or east edge. The two curve banks of
-a west slot stand two sites apart. Rows 2 and 3, and rows 4 and 5, stand back to back
+a west slot stand 12 sites (5.76 um) apart, which keeps their n-wells and
+buried n-layers to the kit's spacing rules (NW.b1, NBL.c, NBL.d). Rows 2 and 3, and rows 4 and 5, stand back to back
 with a gap of about two cell rows that keeps their Metal4 supply pins apart.
 The rest of the height is split evenly into three channels and rounded to the
 row grid, and each macro is placed on the row grid. The regions from south to
@@ -708,25 +710,26 @@ north are listed below, with y measured from the core's south edge.
 Region            y (um)                  Contents
 ================  ======================  ===============================================
 Row 6             0 to 118.78
-South channel     118.78 to 317.52        Capture registers of LUT banks 1, 2, 4 and 7
-Rows 5 and 4      317.52 to 564.82
-Middle channel    564.82 to 774.90        Curve reads and capture, LUT banks 5 and 6
-Rows 3 and 2      774.90 to 1,022.20
-North channel     1,022.20 to 1,232.28    Statistics, LUT banks 0 and 3
-Row 1             1,232.28 to 1,351.06
+South channel     118.78 to 343.98        Capture registers of LUT banks 1, 2, 4 and 7
+Rows 5 and 4      343.98 to 591.28
+Middle channel    591.28 to 827.82        Curve reads and capture, LUT banks 5 and 6
+Rows 3 and 2      827.82 to 1,075.12
+North channel     1,075.12 to 1,311.66    Statistics, LUT banks 0 and 3
+Row 1             1,311.66 to 1,430.44
 ================  ======================  ===============================================
 
-The north and middle channels are 210.1 um high, 55 cell rows plus the
+The north and middle channels are 236.5 um high, 62 cell rows plus the
 rounding of the macro positions, and the south channel takes the remaining
-198.7 um.
+225.2 um.
 
 10.3 Hub
 --------
 
-The widest rows are rows 3 and 4, with 834.24 um of curve banks in the west
-slot and 596.48 um in the east slot. The hub between them is
-2,163.84 - 834.24 - 596.48 = 733.1 um wide. Each slot keeps a halo of 20 um
-toward the hub, which leaves 693.1 um for cells. The outline follows the
+The widest rows are rows 3 and 4, with 839.04 um of curve banks in the west
+slot and 596.48 um in the east slot, which stands one site short of the
+core's east edge. The hub between them is 853.4 um wide. Each slot keeps a
+halo of 20 um toward the hub, which leaves 813.4 um for cells (x = 869.12 to
+1,682.56 um). The outline follows the
 synthesized area, so the hub width for other cell areas is given below.
 
 ==================  ==================  ================  ==================  ==============

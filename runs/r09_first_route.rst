@@ -98,3 +98,18 @@ crossings     the synchronized core reset into the ring bridge's reset
               synchronizer had no entry, and was listed
 record        no row yet in ``runs/signoff.csv``
 ============  ==============================================================
+
+Own checks
+==========
+
+The project's scripts gave the figures below on the final database of r09.
+
+==========================  ===================================================  ======
+Check                       Figure                                               Result
+==========================  ===================================================  ======
+Scan shift                  8 of 8 chains (705 x 6, 700, 114) shift exactly      pass
+Spare cells                 11 of 11 items, farthest flip-flop 110.9 um          pass
+Increment enable slack      6.265 ns at the slow corner (at least 1.0 ns)        pass
+Idle standard-cell power    13.195 of 84.785 mW, 15.6% (limit 15%)               miss
+Clock, clk_core             3.069 ns insertion, 0.997 ns skew                    miss
+==========================  ===================================================  ======

@@ -10,14 +10,19 @@ sends 30-bit RGB to the output formatter. A register ring on its own clock loads
 the tables and reads status. The block is closed flat in IHP SG13G2 at 133 MHz
 with 14 SRAMs, as revision A0 with spare cells, to be respun in metal only as B0.
 
-![Placed layout](runs/placed.png)
+![Routed layout, run r10](runs/routed.png)
 
-The block is **not signed off**. The full-size RTL passes its testbench and the
-mutant and coverage bars, and the design is carried through placement and a
-first clock tree and global route (r04, r05). With the spare cells in, the
-placement reads -0.02 ns of worst setup slack at the slow corner (r07),
-inside the 5% bar. Detailed routing, GDS, the whole sign-off and the B0 respin have
-not been run. Open items with their figures are listed in `signoff/pending`.
+The block is **not signed off**. The frozen RTL is carried from synthesis to
+GDS by `make finish` (run r10), and the whole sign-off in both modes passes 26
+of its checks, DRC and LVS among them, with setup met at every corner. It
+fails hold, the clock checks and the electrical limits, as listed with their
+figures in `signoff/pending`. The B0 metal-only respin has not been made.
+
+RTL freeze: commit 8805ccc ("Clock the pixel units' stage and capture gates
+from clk_core"). The outline that it fixes at 53% utilization and about 1.6:1
+is a core of 2,289.60 x 1,432.62 um in a die of 2,309.76 x 1,455.30 um
+(3,361,394 um2), derived in the specification, section 10.1. Later RTL
+changes need a reason from a report, a review finding or a failing test.
 
 ## Targets
 
@@ -28,13 +33,15 @@ and the run that produced each. Runs are described under `runs/`.
 |------------------------------------------|--------------------------------|----------------------------------|----------------|
 | Throughput                               | at least 1.0 pixel per cycle   | 1.0                              | bench workload |
 | Pixel latency                            | constant, at most 22 cycles    | 20, constant                     | bench workload |
-| Setup, slow corner, `func`               | met after routing              | -0.02 ns placed; -0.574 ns after tree without spares | r07, r05 |
-| Hold, fast corner                        | met after routing              | +0.030 ns after tree, estimated  | r05            |
-| Clock insertion delay                    | at most 3.0 ns                 | 4.043 ns (miss)                  | r05            |
-| Clock skew                               | at most 0.6 ns                 | 0.994 ns (miss)                  | r05            |
-| Idle standard-cell power                 | at most 15% of full load       | not run                          |                |
-| Static IR drop                           | at most 3% per rail            | not run                          |                |
-| Spare cells                              | 2%, five kinds, 150 um         | 2.99%, five kinds, 111.5 um      | r06            |
+| Setup, every corner and mode             | met after routing              | +0.039 ns (sign-off)             | r10            |
+| Hold, every corner and mode              | met after routing              | -0.112 ns, 30 endpoints (miss)   | r10            |
+| Clock insertion delay, clk_core          | at most 3.0 ns                 | 2.846 ns                         | r10            |
+| Clock skew, clk_core                     | at most 0.6 ns                 | 0.884 ns (miss)                  | r10            |
+| Idle standard-cell power                 | at most 15% of full load       | 14.7% (12.009 of 81.418 mW)      | r10            |
+| Static IR drop                           | at most 3% per rail            | 0.14% (1.676 mV)                 | r10            |
+| DRC, LVS                                 | clean                          | clean                            | r10            |
+| Spare cells                              | 2%, five kinds, 150 um         | 2.99%, five kinds, 110.9 um      | r09            |
+| Scan chains                              | eight, shift through each      | 705 x 6, 700, 114, all shift     | r09            |
 | Cell count (estimate)                    | about 31,000                   | 49,595 logic cells at 8 bins     | r03            |
 
 ## Layout of the repository
