@@ -264,23 +264,24 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------
 
-# The whole flow to GDS, the sign-off command in both modes and the own
-# scripts on the final database. Every step runs even after a failure,
-# and the target fails if any of them did.
-FINAL       = $(RESULTS)/6_final.odb
-SIGNOFF_OUT = build/signoff/avezzano_tmo
+# The whole flow to GDS with the ECO stage, the sign-off command in both
+# modes and the own scripts on the final database. Every step runs even
+# after a failure, and the target fails if any of them did.
+FINAL         = $(ECO_RESULTS)/6_final.odb
+SIGNOFF_OUT   = build/signoff/avezzano_tmo
 SIGNOFF_CORES ?= 8
-OWN_CHECKS  = check-model check-fourstate check-fourstate-synth check-reserved \
-              check-scan check-placed check-spares check-clock check-idle-power \
-              check-topmetal2
+OWN_CHECKS    = check-model check-fourstate check-fourstate-synth check-reserved \
+                check-scan check-placed check-spares check-clock check-idle-power \
+                check-topmetal2
 
 .PHONY: signoff
 signoff:
-	$(MAKE) finish
+	$(MAKE) eco
 	status=0; \
 	signoff run signoff/avezzano_tmo.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) $$check PLACED=$(FINAL) CLOCK_ODB=$(FINAL) POWER_ODB=$(FINAL) || { echo "FAIL  $$check"; status=1; }; \
+	  $(MAKE) $$check PLACED=$(FINAL) CLOCK_ODB=$(FINAL) CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    POWER_ODB=$(FINAL) TOPMETAL2_GDS=$(ECO_RESULTS)/6_final.gds || { echo "FAIL  $$check"; status=1; }; \
 	done; \
 	exit $$status
 

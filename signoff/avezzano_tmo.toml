@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/avezzano_tmo/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/avezzano_tmo/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/avezzano_tmo/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/avezzano_tmo/eco/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/avezzano_tmo/eco/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes

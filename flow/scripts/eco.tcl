@@ -30,11 +30,12 @@ foreach inst [$block getInsts] {
 
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+# Hold only: in run r11, repair of slew and setup on the routed database
+# added buffers whose new wires cost 1.2 ns of setup, where the route had
+# met setup with 0.039 ns to spare.
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 
@@ -64,6 +65,10 @@ global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -or_seed $::env(OR_SEED) -verbose 1
+if {[repair_antennas]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -or_seed $::env(OR_SEED) -verbose 1
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
