@@ -585,7 +585,11 @@ the trunk, the input stages and leakage remain.
 
 After the tree is built, buffers are put ahead of any gate whose whole branch
 arrives more than 0.45 ns before the latest core sink, which keeps the gated
-branches within the skew limit below.
+branches within the skew limit below. The clock pin of an SRAM with a
+register of its own clock within 150 um is held out of the tree and joined to
+the nearest leaf of that clock, so that it is clocked with the registers
+beside it. The LUT banks' clock reaches only stage flags in the hub, so the
+tree builder clocks those SRAMs itself.
 
 The standard-cell idle power must stay at or below 15% of full load, which is
 measured with the activity of the sustained workload. The clock tree must keep
