@@ -107,6 +107,13 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN  = 0.05
 export SETUP_SLACK_MARGIN = 0.05
 
+# Repair of slew and capacitance keeps margins, since the extracted
+# wires exceeded the global-route estimates: the sign-off found LUT bank
+# inputs 45% over the slew limit and capture outputs 21% over the
+# capacitance limit that global-route repair had judged met (run r12).
+export SLEW_MARGIN = 35
+export CAP_MARGIN  = 25
+
 # ----------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------

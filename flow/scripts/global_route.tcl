@@ -11,3 +11,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# Clock nets keep to the two upper layers, whose resistance is a
+# quarter of Metal2's and Metal3's, as the estimates assume (layer_rc.tcl).
+set_routing_layers -clock Metal4-Metal5

@@ -65,6 +65,169 @@ foreach entry $::sram_clocks {
 }
 
 # ----------------------------------------------------------------
+# Tree buffer places
+# ----------------------------------------------------------------
+
+# The tree builder left some branch buffers of clk_core 300 um from
+# their loads, each on the other's cluster (run r12: the west link and
+# curve-store registers reached 2.85 ns against a mean of 2.21 ns, a
+# port skew miss). Each tree buffer, deepest first, moves to the point
+# of least wire to its driver and loads, the median of their pins in x
+# and in y, where that saves over 40 um.
+proc tree_depth {inst} {
+  set depth 0
+  while {$depth < 64} {
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set input $iterm }
+    }
+    if {$input eq "" || [$input getNet] eq "NULL"} break
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} break
+    incr depth
+  }
+  return $depth
+}
+
+proc median {values} {
+  set values [lsort -integer $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc pin_wire {x y points} {
+  set sum 0
+  foreach point $points {
+    lassign $point px py
+    incr sum [expr {abs($px - $x) + abs($py - $y)}]
+  }
+  return $sum
+}
+
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  if {[$inst isFixed]} continue
+  lappend tree_buffers [list $inst [tree_depth $inst]]
+}
+set moved 0
+foreach entry [lsort -integer -decreasing -index 1 $tree_buffers] {
+  set inst [lindex $entry 0]
+  set output ""
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set output $iterm }
+    if {[$iterm isInputSignal]}  { set input $iterm }
+  }
+  if {$output eq "" || $input eq "" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
+  set points {}
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found x y
+    lappend points [list $x $y]
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [$load getAvgXY] found x y
+    lappend points [list $x $y]
+  }
+  if {[llength $points] < 2} continue
+  lassign [$output getAvgXY] found old_x old_y
+  set new_x [median [lmap point $points {lindex $point 0}]]
+  set new_y [median [lmap point $points {lindex $point 1}]]
+  set saving [expr {[pin_wire $old_x $old_y $points] - [pin_wire $new_x $new_y $points]}]
+  if {$saving < 40000} continue
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $new_x - $old_x}] [expr {$y + $new_y - $old_y}]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "Clock tree buffers moved to their loads: $moved"
+
+# ----------------------------------------------------------------
+# Far clock sinks
+# ----------------------------------------------------------------
+
+# Small gated trees drove some registers straight from a branch buffer
+# up to 600 um away, with up to 474 ps of clock-pin slew (run r12). A
+# sink more than 120 um from its driver joins the nearest leaf of the
+# same gate or root whose driver is within half that distance and that
+# keeps the kit's fanout of 8.
+proc tree_root {net} {
+  for {set level 0} {$level < 64} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} break
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set input $iterm }
+    }
+    if {$input eq "" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $net
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
+set far_sinks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  if {![regexp {^sg13g2_(buf|inv)} [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set master [[$load getInst] getMaster]
+    if {![regexp {^sg13g2_s?df} [$master getName]] && ![$master isBlock]} continue
+    lassign [$load getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > 120000} { lappend far_sinks [list $load $distance] }
+  }
+}
+set rejoined 0
+set leaves_of [dict create]
+foreach entry [lsort -integer -decreasing -index 1 $far_sinks] {
+  lassign $entry load distance
+  set net [$load getNet]
+  if {[load_count $net] < 2} continue
+  set root [tree_root $net]
+  if {![dict exists $leaves_of [$root getName]]} {
+    dict set leaves_of [$root getName] [clock_leaves $root]
+  }
+  lassign [$load getAvgXY] found x y
+  set best ""
+  set best_distance [expr {$distance / 2}]
+  foreach leaf [dict get $leaves_of [$root getName]] {
+    if {$leaf eq $net || [load_count $leaf] >= 8} continue
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found leaf_x leaf_y
+    set leaf_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$leaf_distance < $best_distance} {
+      set best $leaf
+      set best_distance $leaf_distance
+    }
+  }
+  if {$best eq ""} continue
+  $load disconnect
+  $load connect $best
+  incr rejoined
+}
+puts "Far clock sinks: [llength $far_sinks], joined to a nearer leaf: $rejoined"
+
+detailed_placement
+
+# ----------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------
 
@@ -88,6 +251,7 @@ set sinks [lsort -unique [concat [all_registers -clock clk_core -clock_pins] \
                                [get_pins -hierarchical */A_CLK]]]
 
 set branches [dict create]
+set gate_clocks [dict create]
 foreach pin $sinks {
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
   while {[llength $driver]} {
@@ -95,6 +259,11 @@ foreach pin $sinks {
     set master [get_property $cell ref_name]
     if {[string match sg13g2_slgcp* $master]} {
       dict lappend branches [get_full_name $cell] $pin
+      foreach gate_pin [get_pins -of_objects $cell] {
+        if {[string match */CLK [get_full_name $gate_pin]]} {
+          dict set gate_clocks [get_full_name $cell] $gate_pin
+        }
+      }
       break
     }
     if {![regexp {^sg13g2_(buf|inv)} $master]} break
@@ -113,9 +282,9 @@ set added  0
 dict for {gate pins} $branches {
   lassign [branch_arrivals $pins] first last
   while {$first < $latest - $skew_goal && $last + 0.15 < $latest && $added < 40} {
-    set clock_pin [$block findITerm $gate/CLK]
-    lassign [$clock_pin getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $gate/CLK] \
+    set gate_clock [dict get $gate_clocks $gate]
+    lassign [[sta::sta_to_db_pin $gate_clock] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $gate_clock \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name clock_balance_$added -net_name clock_balance_net_$added
     incr added
@@ -125,6 +294,29 @@ dict for {gate pins} $branches {
   puts [format "Branch %s: %.3f to %.3f ns against %.3f ns" $gate $first $last $latest]
 }
 puts "Clock balance buffers added: $added"
+
+# The LUT banks hang on the pixel gate's branch, whose latest registers
+# keep the branch from being delayed as a whole, and came 0.89 ns before
+# the latest register (run r12). An SRAM clock pin earlier than the skew
+# goal gets buffers of its own in front of it.
+set sram_added 0
+foreach pin [get_pins -hierarchical */A_CLK] {
+  set count 0
+  while {[get_property $pin arrival_max_rise] < $latest - $skew_goal && $count < 4} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_balance_sram_$sram_added -net_name clock_balance_sram_net_$sram_added
+    incr count
+    incr sram_added
+    estimate_parasitics -placement
+  }
+  if {$count} {
+    puts [format "SRAM clock %s: %d buffers, now %.3f ns" [get_full_name $pin] $count \
+      [get_property $pin arrival_max_rise]]
+  }
+}
+puts "SRAM clock balance buffers added: $sram_added"
 
 # ----------------------------------------------------------------
 # Clock fanout
