@@ -65,7 +65,8 @@ ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/avezzano_tmo/eco
 eco:
 	$(ORFS) finish
 	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(ECO_RESULTS)/
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -583,13 +583,24 @@ needs a valid flag or a table request that the unit enable contains. No clock
 therefore passes two gates. With ``vin_tvalid`` low and the ring quiet, only
 the trunk, the input stages and leakage remain.
 
-After the tree is built, buffers are put ahead of any gate whose whole branch
-arrives more than 0.45 ns before the latest core sink, which keeps the gated
-branches within the skew limit below. The clock pin of an SRAM with a
-register of its own clock within 150 um is held out of the tree and joined to
-the nearest leaf of that clock, so that it is clocked with the registers
-beside it. The LUT banks' clock reaches only stage flags in the hub, so the
-tree builder clocks those SRAMs itself.
+After the tree is built, each tree buffer moves to the point of least wire to
+its driver and loads, and a register more than 120 um from its clock driver
+joins the nearest leaf of the same gate or root that is within half that
+distance. Buffers are then put ahead of any gate whose whole branch arrives
+more than 0.45 ns before the latest core sink, and ahead of any SRAM clock pin
+that does. The clock pin of an SRAM with a register of its own clock within
+150 um is held out of the tree and joined to the nearest leaf of that clock,
+so that it is clocked with the registers beside it. The LUT banks' clock
+reaches only stage flags in the hub, so the tree builder clocks those SRAMs
+itself. Clock nets are routed on Metal4 and Metal5, and the tree is balanced
+against those layers' resistance.
+
+The balance is judged on estimated wires. On the routed database, the ECO
+extracts the wires at the slow corner's maximum, and gives every group of
+sinks that arrives more than 0.55 ns before the latest core sink a chain of
+buffers beside it, one for each 0.1 ns it lacks and at most four. A register
+whose clock pin still has more than 0.18 ns of slew at the slow corner gets a
+buffer of its own beside it.
 
 The standard-cell idle power must stay at or below 15% of full load, which is
 measured with the activity of the sustained workload. The clock tree must keep

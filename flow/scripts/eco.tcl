@@ -9,9 +9,10 @@ load_design 6_final.odb 6_final.sdc
 # Extracted parasitics
 # ----------------------------------------------------------------
 
+# Parasitics at each corner's extreme, from eco_extract.tcl
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -30,11 +31,107 @@ foreach inst [$block getInsts] {
 
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-# Hold only: in run r11, repair of slew and setup on the routed database
-# added buffers whose new wires cost 1.2 ns of setup, where the route had
-# met setup with 0.039 ns to spare.
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# ----------------------------------------------------------------
+# Clock trim
+# ----------------------------------------------------------------
+
+# The tree is balanced on estimated wires. On the extracted ones the
+# LUT bank clocks still came 0.76 ns before the latest register of
+# clk_core (run r14), against the skew limit of 0.6 ns. Each leaf's
+# sinks that arrive earlier than the latest sink less the skew goal get
+# a chain of buffers beside them, one for each 0.1 ns they lack, at
+# most four.
+set skew_goal    0.55
+set buffer_delay 0.10
+set clock_sinks [lsort -unique [concat [all_registers -clock clk_core -clock_pins] \
+                                      [get_pins -hierarchical */A_CLK]]]
+set arrivals [dict create]
+set latest 0.0
+foreach pin $clock_sinks {
+  if {[lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk_core"} continue
+  set arrival [get_property $pin arrival_max_rise]
+  dict set arrivals $pin $arrival
+  set latest [expr {max($latest, $arrival)}]
+}
+set target [expr {$latest - $skew_goal}]
+# Early sinks of one net within 60 um of the first of them form a group.
+set early_groups [dict create]
+set seeds [dict create]
+dict for {pin arrival} $arrivals {
+  if {$arrival >= $target} continue
+  set net [get_full_name [get_nets -of_objects $pin]]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set group ""
+  dict for {name seed} $seeds {
+    lassign $seed seed_net seed_x seed_y
+    if {$seed_net eq $net && abs($x - $seed_x) + abs($y - $seed_y) <= 60000} {
+      set group $name
+      break
+    }
+  }
+  if {$group eq ""} {
+    set group "$net [dict size $seeds]"
+    dict set seeds $group [list $net $x $y]
+  }
+  dict lappend early_groups $group [list $pin $arrival]
+}
+set trim 0
+dict for {group entries} $early_groups {
+  set pins     [lmap entry $entries {lindex $entry 0}]
+  set earliest [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
+  set count    [expr {min(4, int(ceil(($target - $earliest) / $buffer_delay)))}]
+  set cell     [expr {[llength $pins] > 2 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] \
+                     [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+      -buffer_name clock_trim_$trim -net_name clock_trim_net_$trim
+    incr trim
+  }
+  puts [format "Clock trim %s: %d sinks from %.3f ns, %d x %s" [lindex $group 0] [llength $pins] $earliest $count $cell]
+}
+puts [format "Clock trim: latest sink %.3f ns, target %.3f ns, %d buffers for %d groups" \
+        $latest $target $trim [dict size $early_groups]]
+
+# A register still driven from far away kept 164 ps of clock-pin slew
+# at the typical corner, against 150 ps (run r15). A sink with more than
+# 0.18 ns at the slow corner gets a buffer of its own beside it, where
+# the buffer's delay keeps it within the skew goal.
+set isolated 0
+foreach pin $clock_sinks {
+  if {![dict exists $arrivals $pin]} continue
+  if {[get_property $pin slew_max_rise] <= 0.18} continue
+  if {[dict get $arrivals $pin] + 0.15 > $latest} continue
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_isolate_$isolated -net_name clock_isolate_net_$isolated
+  incr isolated
+}
+puts "Clock sinks given a buffer of their own for slew: $isolated"
+
+# ----------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------
+
+# Setup is repaired by sizing and pin swaps only, and slew and
+# capacitance not at all: in runs r11 and r17, buffers added on the
+# routed database cost up to 1.2 ns of setup once their wires were
+# drawn again, and a LUT bank address reached 2.3 ns of slew.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering \
+  -skip_gate_cloning -skip_buffer_removal -verbose
+report_worst_slack -max
+report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

@@ -225,6 +225,55 @@ foreach entry [lsort -integer -decreasing -index 1 $far_sinks] {
 }
 puts "Far clock sinks: [llength $far_sinks], joined to a nearer leaf: $rejoined"
 
+# ----------------------------------------------------------------
+# Scan mode tree
+# ----------------------------------------------------------------
+
+# scan_mode is held by case analysis in the flow, so neither port
+# buffering nor repair ever drove it: the port reached 282 pins across
+# the die, antenna diodes included, with 2.8 ns of slew at the slow
+# corner (run r14). Its loads
+# are split by halving the longer side until eight or fewer remain in a
+# group, each group gets a buffer at its centre, and the buffers are
+# grouped again until the port drives eight or fewer.
+proc load_groups {items limit} {
+  if {[llength $items] <= $limit} { return [list $items] }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index  [expr {$width >= $height ? 1 : 2}]
+  set items  [lsort -integer -index $index $items]
+  set half   [expr {[llength $items] / 2}]
+  return [concat [load_groups [lrange $items 0 [expr {$half - 1}]] $limit] \
+                 [load_groups [lrange $items $half end] $limit]]
+}
+
+set tree_loads {}
+foreach pin [get_pins -of_objects [get_nets scan_mode] -filter "direction==input"] {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  lappend tree_loads [list $pin $x $y]
+}
+set scan_buffers 0
+set level 0
+while {[llength $tree_loads] > 8} {
+  set cell [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+  set next_loads {}
+  foreach group [load_groups $tree_loads 8] {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+    set name scan_mode_buffer_$scan_buffers
+    insert_buffer -buffer_cell $cell -load_pins [lmap item $group {lindex $item 0}] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $name -net_name scan_mode_net_$scan_buffers
+    lappend next_loads [list [get_pins $name/A] $x $y]
+    incr scan_buffers
+  }
+  set tree_loads $next_loads
+  incr level
+}
+puts "Scan mode tree: $scan_buffers buffers on $level levels"
+
 detailed_placement
 
 # ----------------------------------------------------------------
