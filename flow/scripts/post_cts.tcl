@@ -249,6 +249,7 @@ proc load_groups {items limit} {
                  [load_groups [lrange $items $half end] $limit]]
 }
 
+estimate_parasitics -placement
 set tree_loads {}
 foreach pin [get_pins -of_objects [get_nets scan_mode] -filter "direction==input"] {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
@@ -271,6 +272,11 @@ while {[llength $tree_loads] > 8} {
   }
   set tree_loads $next_loads
   incr level
+}
+# Repair must not take the tree apart again, since it sees only a
+# constant behind the case analysis.
+if {$scan_buffers} {
+  set_dont_touch [get_cells scan_mode_buffer_*]
 }
 puts "Scan mode tree: $scan_buffers buffers on $level levels"
 
