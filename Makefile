@@ -271,6 +271,7 @@ ci:
 FINAL         = $(ECO_RESULTS)/6_final.odb
 SIGNOFF_OUT   = build/signoff/avezzano_tmo
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS  ?=
 OWN_CHECKS    = check-model check-fourstate check-fourstate-synth check-reserved \
                 check-scan check-placed check-spares check-clock check-idle-power \
                 check-topmetal2
@@ -279,7 +280,7 @@ OWN_CHECKS    = check-model check-fourstate check-fourstate-synth check-reserved
 signoff:
 	$(MAKE) eco
 	status=0; \
-	signoff run signoff/avezzano_tmo.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/avezzano_tmo.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check PLACED=$(FINAL) CLOCK_ODB=$(FINAL) CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
 	    POWER_ODB=$(FINAL) TOPMETAL2_GDS=$(ECO_RESULTS)/6_final.gds || { echo "FAIL  $$check"; status=1; }; \

@@ -78,11 +78,33 @@ dict for {pin arrival} $arrivals {
   }
   dict lappend early_groups $group [list $pin $arrival]
 }
+# A later clock takes its delay from every path that the group launches
+# (run r18: the LUT bank read paths lost 0.3 ns and missed setup by
+# 0.116 ns), so the chain stops where the worst of them would fall below
+# the setup margin and 0.05 ns more for the route.
+proc launch_slack {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"] {
+      set slack [get_property $output slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+  }
+  return $worst
+}
+
 set trim 0
+set bounded 0
 dict for {group entries} $early_groups {
   set pins     [lmap entry $entries {lindex $entry 0}]
   set earliest [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
   set count    [expr {min(4, int(ceil(($target - $earliest) / $buffer_delay)))}]
+  set room     [expr {int(floor(([launch_slack $pins] - $::env(SETUP_SLACK_MARGIN) - 0.05) / $buffer_delay))}]
+  if {$room < $count} {
+    set count [expr {max(0, $room)}]
+    incr bounded
+  }
+  if {$count == 0} continue
   set cell     [expr {[llength $pins] > 2 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
   set sum_x 0
   set sum_y 0
@@ -100,8 +122,8 @@ dict for {group entries} $early_groups {
   }
   puts [format "Clock trim %s: %d sinks from %.3f ns, %d x %s" [lindex $group 0] [llength $pins] $earliest $count $cell]
 }
-puts [format "Clock trim: latest sink %.3f ns, target %.3f ns, %d buffers for %d groups" \
-        $latest $target $trim [dict size $early_groups]]
+puts [format "Clock trim: latest sink %.3f ns, target %.3f ns, %d buffers for %d groups, %d bounded by launch slack" \
+        $latest $target $trim [dict size $early_groups] $bounded]
 
 # A register still driven from far away kept 164 ps of clock-pin slew
 # at the typical corner, against 150 ps (run r15). A sink with more than
@@ -112,6 +134,7 @@ foreach pin $clock_sinks {
   if {![dict exists $arrivals $pin]} continue
   if {[get_property $pin slew_max_rise] <= 0.18} continue
   if {[dict get $arrivals $pin] + 0.15 > $latest} continue
+  if {[launch_slack [list $pin]] < $::env(SETUP_SLACK_MARGIN) + 0.05 + $buffer_delay} continue
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
