@@ -24,6 +24,11 @@ report_worst_slack -min
 set block [ord::get_db_block]
 remove_fillers
 
+# The scan_mode tree is dont_touch, which also kept its buffers off the
+# supply nets in run r20 (grid and IR checks). It is released here, and
+# the global connection at the end of the ECO ties them.
+unset_dont_touch [get_cells -quiet scan_mode_buffer_*]
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -151,7 +156,9 @@ puts "Clock sinks given a buffer of their own for slew: $isolated"
 # capacitance not at all: in runs r11 and r17, buffers added on the
 # routed database cost up to 1.2 ns of setup once their wires were
 # drawn again, and a LUT bank address reached 2.3 ns of slew.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering \
+# The route then costs some of what sizing gained (run r20: +0.05 ns
+# before it, -0.094 ns at the sign-off), so sizing aims at 0.15 ns.
+repair_timing -setup -setup_margin 0.15 -skip_buffering \
   -skip_gate_cloning -skip_buffer_removal -verbose
 report_worst_slack -max
 report_worst_slack -min
