@@ -566,7 +566,10 @@ The block has two constraint modes, ``func`` and ``shift``. In ``shift`` both
 clocks run at 40 ns and ``scan_en`` shifts the chains. ``scan_mode`` high makes
 the synchronized resets follow the reset ports directly and forces every clock
 gate open, so that the scan clocks reach every flip-flop and the resets are
-controlled from the ports. ``scan_mode`` is held low in ``func``.
+controlled from the ports. ``scan_mode`` is held low in ``func``. Since it is
+a constant in both modes, timing repair never buffers it: after the clock
+tree, its loads get a buffer tree of their own, eight or fewer pins on each
+buffer, grouped by halving the longer side of their spread.
 
 8.4 Clock structure and idle power
 ----------------------------------
@@ -598,9 +601,11 @@ against those layers' resistance.
 The balance is judged on estimated wires. On the routed database, the ECO
 extracts the wires at the slow corner's maximum, and gives every group of
 sinks that arrives more than 0.55 ns before the latest core sink a chain of
-buffers beside it, one for each 0.1 ns it lacks and at most four. A register
-whose clock pin still has more than 0.18 ns of slew at the slow corner gets a
-buffer of its own beside it.
+buffers beside it, one for each 0.1 ns it lacks and at most four, and no
+more than the setup slack of the paths that the group launches allows (less
+the setup margin and 0.05 ns for the route). A register whose clock pin
+still has more than 0.18 ns of slew at the slow corner gets a buffer of its
+own beside it.
 
 The standard-cell idle power must stay at or below 15% of full load, which is
 measured with the activity of the sustained workload. The clock tree must keep

@@ -27,6 +27,15 @@ r09    GDS, sign-off    -4.269 [3]  -107 [3]    -0.162     0                20  
 r10    GDS, sign-off    +0.039 [3]  0 [3]       -0.112     0                0      980,549 um2 cells, 59%
 r11    ECO, stopped     -1.194 [3]  -15.41 [3]  met        n/a              n/a    stopped after slack
 r12    ECO, sign-off    +0.041 [3]  0 [3]       +0.022     n/a              0      981,690 um2 cells
+r13    GDS, sign-off    +0.041 [3]  0 [3]       +0.022     0                0      981,690 um2 cells
+r14    GDS, sign-off    -0.371 [3]  -1.387 [3]  +0.003     0                0      984,340 um2 cells
+r15    ECO, timing [4]  -0.481 [3]  -1.830 [3]  -0.0004    n/a              n/a    not read
+r16    ECO, stopped     n/a         n/a         n/a        n/a              n/a    stopped at DRT-1010
+r17    ECO, sign-off    -0.775 [3]  -2.034 [3]  +0.014     n/a              0      990,480 um2 cells
+r18    ECO, timing [4]  -0.116 [3]  -0.161 [3]  +0.029     n/a              n/a    not read
+r19    ECO, timing [4]  +0.005 [3]  0 [3]       +0.029     n/a              n/a    not read
+r20    ECO, sign-off    -0.094 [3]  -0.104 [3]  +0.025     0                0      988,050 um2 cells
+r21    ECO, sign-off    -0.006 [3]  -0.006 [3]  +0.026     n/a              0      988,155 um2 cells
 =====  ===============  ==========  ==========  =========  ===============  =====  ==========================
 
 [1] summed over the 20 worst endpoints of each path group only.
@@ -37,10 +46,17 @@ had settled near 70.
 [3] from the sign-off command on its own extraction, all endpoints, worst
 corner; hold is the worst of all corners. DRC counts the deck's markers.
 
+[4] the sign-off command run on slack and clocks (with electrical and
+corners in r15) only; TNS is the sum of the misses that it reports.
+
 Records: ``r01_hist_bins.rst``, ``r02_first_place.rst``,
 ``r03_datapath_stages.rst``, ``r04_first_tree.rst``, ``r05_clock_tree.rst``,
 ``r06_spares.rst``, ``r07_table_grant.rst``, ``r08_gate_fold.rst``,
 ``r09_first_route.rst`` (with ``r09_signoff.txt``),
 ``r10_route_mended.rst`` (with ``r10_signoff.txt``),
 ``r11_eco_full_repair.rst`` (with ``r11_signoff.txt``), ``r12_eco_hold.rst``
-(with ``r12_signoff.txt``).
+(with ``r12_signoff.txt``), ``r13_clean_checkout.rst`` (with
+``r13_signoff.txt``), ``r14_tree_rework.rst`` (with ``r14_signoff.txt``),
+``r15_eco_clock_trim.rst``, ``r16_r17_eco_corners.rst`` (with ``r17_signoff.txt``),
+``r18_r19_eco_sizing.rst`` (with ``r18_signoff.txt`` and ``r19_signoff.txt``),
+``r20_r21_clean_flow_eco.rst`` (with ``r20_signoff.txt`` and ``r21_signoff.txt``).
