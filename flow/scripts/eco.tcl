@@ -275,9 +275,10 @@ puts "Capacitance: $cap_fixed drivers mended, $cap_open left"
 # 0.595 ns on the extracted wires, and two capture registers 192 ps of
 # clock-pin slew at the typical corner against 150 ps, where the clock
 # could not spare the delay of a buffer of their own (run r23). The
-# driver of every pin over its slew limit, and the leaf buffer of every
-# register with more than 0.18 ns of clock-pin slew at the slow corner,
-# move to the next drive strength of their kind.
+# driver of every standard-cell pin over its slew limit, and the leaf
+# buffer of every register with more than 0.18 ns of clock-pin slew at
+# the slow corner, move to the next drive strength of their kind; SRAM
+# inputs get a buffer beside the pin (below).
 proc stronger_master {master} {
   if {![regexp {^(sg13g2_.*_)([0-9]+)$} [$master getName] -> stem drive]} { return "" }
   foreach next {2 4 8 16} {
@@ -299,12 +300,40 @@ set slew_drivers {}
 foreach line $slew_lines {
   if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
   set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-  if {$inst eq "NULL"} continue
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
   set iterm [$inst findITerm $pin_name]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
   set driver [[$iterm getNet] getFirstOutput]
   if {$driver ne "NULL"} { lappend slew_drivers [$driver getInst] }
 }
+
+# One drive step took the LUT bank data input from 0.83 to 0.5958 ns,
+# still over the macro's 0.5952 ns at the slow corner, and two such pins
+# stayed over 0.38 ns at the fast corner, whose limit is 0.64 times the
+# slow one (run r24: a buf_8 drove 500 um of wire to two banks). Every
+# SRAM signal input with more than 0.50 ns at the slow corner, over or
+# under its limit, gets a buffer beside the pin on the macro's edge, so
+# that the long wire ends at a buffer input.
+set macro_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} continue
+    if {[$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= 0.50} continue
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco${eco_pass}_sram_input_$macro_buffers \
+      -net_name eco${eco_pass}_sram_input_net_$macro_buffers
+    puts "Slew: buffer beside [$inst getName]/[[$iterm getMTerm] getName] at [format %.3f $slew] ns"
+    incr macro_buffers
+  }
+}
+puts "Slew: $macro_buffers buffers beside SRAM inputs"
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max_rise] <= 0.18} continue
   set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
@@ -315,10 +344,6 @@ foreach pin [all_registers -clock_pins] {
 set slew_fixed 0
 set slew_open  0
 foreach inst [lsort -unique $slew_drivers] {
-  if {[[$inst getMaster] isBlock]} {
-    incr slew_open
-    continue
-  }
   set stronger [stronger_master [$inst getMaster]]
   if {$stronger eq ""} {
     puts "Slew: no stronger cell for [$inst getName] ([[$inst getMaster] getName])"
