@@ -7,6 +7,7 @@
 # to 0.21 ns from the first pass's estimate (run r22).
 set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] order.tcl]
 if {$eco_pass == 1} {
   load_design 6_final.odb 6_final.sdc
 } else {
@@ -61,8 +62,8 @@ if {$eco_pass == 1} {
   # most four.
   set skew_goal    0.55
   set buffer_delay 0.10
-  set clock_sinks [lsort -unique [concat [all_registers -clock clk_core -clock_pins] \
-                                        [get_pins -hierarchical */A_CLK]]]
+  set clock_sinks [by_name [concat [all_registers -clock clk_core -clock_pins] \
+                                    [get_pins -hierarchical */A_CLK]]]
   set arrivals [dict create]
   set latest 0.0
   foreach pin $clock_sinks {
@@ -343,7 +344,7 @@ foreach pin [all_registers -clock_pins] {
 }
 set slew_fixed 0
 set slew_open  0
-foreach inst [lsort -unique $slew_drivers] {
+foreach inst [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slew_drivers] {
   set stronger [stronger_master [$inst getMaster]]
   if {$stronger eq ""} {
     puts "Slew: no stronger cell for [$inst getName] ([[$inst getMaster] getName])"

@@ -9,6 +9,7 @@
 # Each SRAM clock pin joins the nearest leaf net below the net it was
 # taken from, among leaves that stay within the kit's fanout of 8.
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] order.tcl]
 
 proc clock_leaves {net} {
   set leaves {}
@@ -302,8 +303,8 @@ estimate_parasitics -placement
 # delay its whole branch until it lies within the skew goal of the
 # latest sink, without passing that sink.
 set skew_goal 0.45
-set sinks [lsort -unique [concat [all_registers -clock clk_core -clock_pins] \
-                               [get_pins -hierarchical */A_CLK]]]
+set sinks [by_name [concat [all_registers -clock clk_core -clock_pins] \
+                           [get_pins -hierarchical */A_CLK]]]
 
 set branches [dict create]
 set gate_clocks [dict create]
@@ -540,8 +541,8 @@ puts "SRAM read lead: [dict size $required] capture registers in [dict size $lea
 set leaf_goal    0.40
 set leaf_buffer  0.10
 set early_leaves [dict create]
-foreach pin [lsort -unique [concat [all_registers -clock clk_core -clock_pins] \
-                                   [get_pins -hierarchical */A_CLK]]] {
+foreach pin [by_name [concat [all_registers -clock clk_core -clock_pins] \
+                               [get_pins -hierarchical */A_CLK]]] {
   if {[lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk_core"} continue
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival >= $latest - $leaf_goal} continue
