@@ -235,8 +235,10 @@ test-scan-check:
 # Idle against full-load standard-cell power, from the netlist of the
 # final database with the SPEF beside it (into build/power/, never
 # committed)
+POWER_PARASITICS ?=
 check-idle-power:
-	tests/power/run.sh --odb $(POWER_ODB) --dir $(POWER_DIR)
+	tests/power/run.sh --odb $(POWER_ODB) --dir $(POWER_DIR) \
+	  $(if $(POWER_PARASITICS),--parasitics $(POWER_PARASITICS))
 
 # The idle window with scan_mode high, every clock gate open, must fail
 test-idle-power-check:
@@ -299,8 +301,16 @@ OWN_CHECKS    = check-model check-fourstate check-fourstate-synth check-reserved
 
 # The hand-off views are built ahead of the sign-off, which compares
 # the committed ones with them, so they extract the database themselves.
-.PHONY: signoff
+# Revision B0's two variants follow on A0's final database
+# (signoff-b0 in eco/b0_layout.mk).
+.PHONY: signoff signoff-a0
 signoff:
+	status=0; \
+	$(MAKE) signoff-a0 || status=1; \
+	$(MAKE) signoff-b0 || status=1; \
+	exit $$status
+
+signoff-a0:
 	$(MAKE) eco
 	status=0; \
 	$(MAKE) handoff HANDOFF_SPEF_DIR= || status=1; \

@@ -22,3 +22,38 @@ b0-layout:
 	$(ORFS) FLOW_VARIANT=$(B0_VARIANT) B0_CHANGES="$(B0_CHANGES_$(B0_VARIANT))" \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_eco.tcl RUN_LOG_NAME_STEM=6_0_b0
 	$(ORFS) FLOW_VARIANT=$(B0_VARIANT) do-6_report do-gds
+
+# ----------------------------------------------------------------
+# Sign-off of both variants
+# ----------------------------------------------------------------
+
+# Each variant is laid out from A0's final database, given its hand-off
+# views, signed off and put through the own checks that apply to a
+# metal-only change. Every step runs even after a failure, and the
+# target fails if any of them did.
+B0_VARIANTS     ?= b0 b0_flag
+B0_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+B0_OWN_CHECKS    = check-eco-gates check-base-layers check-spares-b0 check-clock \
+                   check-placed check-scan check-idle-power check-topmetal2
+
+.PHONY: signoff-b0
+
+signoff-b0:
+	status=0; \
+	$(MAKE) b0-synth || status=1; \
+	for variant in $(B0_VARIANTS); do \
+	  odb=build/flow/results/ihp-sg13g2/avezzano_tmo/$$variant/6_final.odb; \
+	  out=build/signoff/avezzano_tmo_$$variant; \
+	  $(MAKE) b0-layout B0_VARIANT=$$variant || { echo "FAIL  b0-layout $$variant"; status=1; continue; }; \
+	  $(MAKE) handoff HANDOFF_VARIANT=$$variant HANDOFF_ODB=$$odb HANDOFF_SPEF_DIR= \
+	    HANDOFF_ECO=flow/scripts/b0_eco.tcl || status=1; \
+	  signoff run signoff/avezzano_tmo_$$variant.toml -j $(SIGNOFF_CORES) --out $$out $(B0_SIGNOFF_ARGS) || status=1; \
+	  for check in $(B0_OWN_CHECKS); do \
+	    $(MAKE) $$check B0_ODB=$$odb B0_GDS=$${odb%.odb}.gds B0_SPEF=$$out/parasitics/slow_1p08V_125C.spef \
+	      PLACED=$$odb CLOCK_ODB=$$odb CLOCK_SPEF=$$out/parasitics/slow_1p08V_125C.spef \
+	      SCAN_DIR=build/scan_$$variant POWER_ODB=$$odb POWER_DIR=build/power_$$variant \
+	      POWER_PARASITICS=$$out/parasitics TOPMETAL2_GDS=$${odb%.odb}.gds \
+	      || { echo "FAIL  $$check $$variant"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status

@@ -253,6 +253,28 @@ proc drive {change inst name} {
   return $net
 }
 
+# A spare's own wire of more than 500 um broke the antenna rule at the
+# far gate (status_late_set: a cumulative ratio of 320 against 200 on
+# Metal4) and took up to 2 ns of rise on the late-set path (r22
+# database). Such a wire is cut in three by two spare inverters at a
+# third and two thirds of the way to its loads, which keeps the
+# polarity and leaves about 280 um for each gate to drive.
+proc relay {change net point name {limit 500}} {
+  set start [location [[driver_of $net] getInst]]
+  set length [expr {abs([lindex $point 0] - [lindex $start 0]) + abs([lindex $point 1] - [lindex $start 1])}]
+  if {$length <= [ord::microns_to_dbu $limit]} {
+    return $net
+  }
+  foreach step {1 2} {
+    set at [list [expr {[lindex $start 0] + ([lindex $point 0] - [lindex $start 0]) * $step / 3}] \
+                 [expr {[lindex $start 1] + ([lindex $point 1] - [lindex $start 1]) * $step / 3}]]
+    set inverter [take $::grid inv_1 $at]
+    link $change $inverter A $net
+    set net [drive $change $inverter ${name}_relay_$step]
+  }
+  return $net
+}
+
 # ----------------------------------------------------------------
 # Routing from A0
 # ----------------------------------------------------------------
@@ -322,33 +344,55 @@ if {1 in $changes} {
   }
 
   # The metadata registers lie in the register bank, far from the tally
-  # stage, so the first level of muxes is placed beside them and only
-  # spare outputs cross. Window bit 0 crosses inverted, and each of
-  # these muxes takes the odd window on A0.
-  set select_low [take overlay inv_1 [location [lindex $window_registers 0]]]
-  link 1 $select_low A [lindex $window 0]
-  set window_odd [drive 1 $select_low u_zone_stats.tally_window_0_n]
-
-  set level {}
-  foreach {even odd} $overlay {
-    set mux [take "overlay|$grid" mux2_1 [centre [list [location $even] [location $odd]]]]
-    link 1 $mux A0 [[$odd findITerm Q] getNet]
-    link 1 $mux A1 [[$even findITerm Q] getNet]
-    link 1 $mux S $window_odd
-    lappend level [drive 1 $mux "u_zone_stats.overlay_level0_[llength $level]"]
+  # stage, so the whole selection is placed beside them: level 0 at each
+  # pair of registers, each later level between the two muxes that it
+  # takes. Each window bit crosses inverted from a spare inverter beside
+  # its register, so that the window registers' own nets gain one short
+  # stub each; rerouted to four far mux selects, tally_window[1] broke
+  # the antenna rule (ratio 209 against 200, r24 database). With an
+  # inverted select each mux takes its lower entry on A1.
+  set window_n {}
+  foreach bit {0 1 2 3} {
+    set inverter [take "overlay|$grid" inv_1 [location [lindex $window_registers $bit]]]
+    link 1 $inverter A [lindex $window $bit]
+    lappend window_n [drive 1 $inverter u_zone_stats.tally_window_${bit}_n]
   }
 
-  # Remaining levels beside the window register of each bit
+  set level {}
+  set muxes {}
+  foreach {even odd} $overlay {
+    set mux [take $grid mux2_1 [centre [list [location $even] [location $odd]]]]
+    link 1 $mux A0 [[$odd findITerm Q] getNet]
+    link 1 $mux A1 [[$even findITerm Q] getNet]
+    lappend level [list [drive 1 $mux "u_zone_stats.overlay_level0_[llength $level]"] $mux]
+  }
+  lappend muxes [lmap entry $level {lindex $entry 1}]
+
   for {set bit 1} {$bit < 4} {incr bit} {
     set next {}
     foreach {low high} $level {
-      set mux [take overlay mux2_1 [location [lindex $window_registers $bit]]]
-      link 1 $mux A0 $low
-      link 1 $mux A1 $high
-      link 1 $mux S [lindex $window $bit]
-      lappend next [drive 1 $mux "u_zone_stats.overlay_level${bit}_[llength $next]"]
+      set mux [take $grid mux2_1 [centre [list [location [lindex $low 1]] [location [lindex $high 1]]]]]
+      link 1 $mux A0 [lindex $high 0]
+      link 1 $mux A1 [lindex $low 0]
+      lappend next [list [drive 1 $mux "u_zone_stats.overlay_level${bit}_[llength $next]"] $mux]
     }
     set level $next
+    lappend muxes [lmap entry $level {lindex $entry 1}]
+  }
+
+  # The selects of bits 2 and 3 load only two muxes and one, so their
+  # crossings are cut by a relay beyond 300 um, as is the selection's
+  # result on its way to the skip register.
+  foreach bit {0 1 2 3} {
+    set loads [lindex $muxes $bit]
+    set select [lindex $window_n $bit]
+    if {[llength $loads] <= 2} {
+      set select [relay 1 $select [centre [lmap mux $loads {location $mux}]] \
+                    u_zone_stats.tally_window_${bit}_n 300]
+    }
+    foreach mux $loads {
+      link 1 $mux S $select
+    }
   }
 
   set join [take overlay mux2_1 [centre [lmap iterm $increments {location [$iterm getInst]}]]]
@@ -360,7 +404,7 @@ if {1 in $changes} {
 
   # The skip register has no reset in the RTL, so its reset pin takes
   # the tie-high of the window-ID registers.
-  link 1 $skip D [lindex $level 0]
+  link 1 $skip D [relay 1 [lindex $level 0 0] [location $skip] u_zone_stats.overlay_level3_0 300]
   link 1 $skip RESET_B $tie_high
   set count_skip [drive 1 $skip u_zone_stats.count_skip]
 
@@ -521,11 +565,11 @@ if {2 in $changes} {
   set late [take $grid mux2_1 [location $flag]]
   set keep [take $grid mux2_1 [location $flag]]
   set next [take $grid mux2_1 [location $flag]]
-  link 2 $late S $completing_any
+  link 2 $late S [relay 2 $completing_any [location $late] u_config_regs.set_completing_any]
   link 2 $late A1 $frame_open_next
   set late_set [drive 2 $late u_config_regs.late_set]
   set status_late_set [drive 2 $flag u_config_regs.status_late_set]
-  link 2 $keep S $late_clear_n
+  link 2 $keep S [relay 2 $late_clear_n [location $keep] u_config_regs.late_clear_n]
   link 2 $keep A1 $status_late_set
   link 2 $next S $late_set
   link 2 $next A0 [drive 2 $keep u_config_regs.late_held]
@@ -537,7 +581,7 @@ if {2 in $changes} {
   # STATUS is read, so the flag is ORed in ahead of the register.
   set read [take late_set and2_1 [location $rdata]]
   set merge [take late_set or2_1 [location $rdata]]
-  link 2 $read A $status_late_set
+  link 2 $read A [relay 2 $status_late_set [location $read] u_config_regs.status_late_set]
   link 2 $read B $late_clear
   link 2 $merge A [[$rdata findITerm D] getNet]
   link 2 $merge B [drive 2 $read u_config_regs.late_read]
