@@ -133,11 +133,15 @@ proc loads_mux {net} {
   return 0
 }
 
-# New loads join the copy of the signal that has a pin nearest to them.
+# New loads join the copy of the signal that has a pin nearest to them,
+# among copies whose driver has room under the kit's fanout of 8: two
+# added reset loads took a buffer of the core reset to 10 (r24 database).
 proc nearest_copy {net point} {
   set best NULL
   set best_distance Inf
   foreach copy [copies_of [root_of $net]] {
+    set loads [llength [lsearch -all -inline -not [lmap iterm [$copy getITerms] {$iterm isInputSignal}] 0]]
+    if {$loads >= 8} continue
     foreach iterm [$copy getITerms] {
       set d [distance [location [$iterm getInst]] $point]
       if {$d < $best_distance} {
@@ -211,6 +215,39 @@ proc take {groups kind point {condition ""}} {
   if {$best eq "NULL"} {
     utl::error FLW 44 "B0: no free $kind spare in $groups"
   }
+  lappend ::used $best
+  return $best
+}
+
+# The flag's set path runs 820 um from the links and missed setup by
+# 0.148 ns from a spare flip-flop whose clock came 0.235 ns before that
+# of its neighbour in the same group (r24 database). Of the free-running
+# spare flip-flops within 40 um of the nearest one, the flag takes the
+# one whose clock arrives latest.
+proc take_latest {groups kind point} {
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp "^spare_(${groups})_${kind}_\[0-9\]+\$" [$inst getName]]} continue
+    if {$inst in $::used || ![is_free $inst] || ![free_clock $inst]} continue
+    lappend candidates [list $inst [distance [location $inst] $point]]
+  }
+  if {![llength $candidates]} {
+    utl::error FLW 59 "B0: no free-running $kind spare in $groups"
+  }
+  set candidates [lsort -real -index 1 $candidates]
+  set reach [expr {[lindex $candidates 0 1] + [ord::microns_to_dbu 40]}]
+  set best NULL
+  set best_arrival -Inf
+  foreach entry $candidates {
+    lassign $entry inst d
+    if {$d > $reach} break
+    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    if {$arrival > $best_arrival} {
+      set best_arrival $arrival
+      set best $inst
+    }
+  }
+  puts [format "B0 latest clock: %s at %.3f ns" [$best getName] $best_arrival]
   lappend ::used $best
   return $best
 }
@@ -473,7 +510,7 @@ if {2 in $changes} {
   # spare flip-flops lie only in the west half of the core, and the
   # flag and this register take the pair nearest the frame start.
   set opened [take $grid sdfrbpq_1 $frame_start_point free_clock]
-  set flag [take $grid sdfrbpq_1 $frame_start_point free_clock]
+  set flag [take_latest $grid sdfrbpq_1 $frame_start_point]
   set frame_open [drive 2 $opened u_link_east.frame_open]
 
   set held [take $grid mux2_1 $build_done_point]
