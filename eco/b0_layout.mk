@@ -36,24 +36,35 @@ B0_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 B0_OWN_CHECKS    = check-eco-gates check-base-layers check-spares-b0 check-clock \
                    check-placed check-scan check-idle-power check-topmetal2
 
-.PHONY: signoff-b0
+.PHONY: signoff-b0 signoff-b0-variant
 
 signoff-b0:
 	status=0; \
 	$(MAKE) b0-synth || status=1; \
 	for variant in $(B0_VARIANTS); do \
-	  odb=build/flow/results/ihp-sg13g2/avezzano_tmo/$$variant/6_final.odb; \
-	  out=build/signoff/avezzano_tmo_$$variant; \
-	  $(MAKE) b0-layout B0_VARIANT=$$variant || { echo "FAIL  b0-layout $$variant"; status=1; continue; }; \
-	  $(MAKE) handoff HANDOFF_VARIANT=$$variant HANDOFF_ODB=$$odb HANDOFF_SPEF_DIR= \
-	    HANDOFF_ECO=flow/scripts/b0_eco.tcl || status=1; \
-	  signoff run signoff/avezzano_tmo_$$variant.toml -j $(SIGNOFF_CORES) --out $$out $(B0_SIGNOFF_ARGS) || status=1; \
-	  for check in $(B0_OWN_CHECKS); do \
-	    $(MAKE) $$check B0_ODB=$$odb B0_GDS=$${odb%.odb}.gds B0_SPEF=$$out/parasitics/slow_1p08V_125C.spef \
-	      PLACED=$$odb CLOCK_ODB=$$odb CLOCK_SPEF=$$out/parasitics/slow_1p08V_125C.spef \
-	      SCAN_DIR=build/scan_$$variant POWER_ODB=$$odb POWER_DIR=build/power_$$variant \
-	      POWER_PARASITICS=$$out/parasitics TOPMETAL2_GDS=$${odb%.odb}.gds \
-	      || { echo "FAIL  $$check $$variant"; status=1; }; \
-	  done; \
+	  $(MAKE) signoff-b0-variant B0_VARIANT=$$variant || status=1; \
+	done; \
+	exit $$status
+
+# One variant on the netlists of b0-synth, so that the two can also run
+# side by side
+B0_ODB_OUT     = build/flow/results/ihp-sg13g2/avezzano_tmo/$(B0_VARIANT)/6_final.odb
+B0_SIGNOFF_OUT = build/signoff/avezzano_tmo_$(B0_VARIANT)
+
+signoff-b0-variant:
+	status=0; \
+	$(MAKE) b0-layout || { echo "FAIL  b0-layout $(B0_VARIANT)"; exit 1; }; \
+	$(MAKE) handoff HANDOFF_VARIANT=$(B0_VARIANT) HANDOFF_ODB=$(B0_ODB_OUT) HANDOFF_SPEF_DIR= \
+	  HANDOFF_ECO=flow/scripts/b0_eco.tcl || status=1; \
+	signoff run signoff/avezzano_tmo_$(B0_VARIANT).toml -j $(SIGNOFF_CORES) --out $(B0_SIGNOFF_OUT) \
+	  $(B0_SIGNOFF_ARGS) || status=1; \
+	for check in $(B0_OWN_CHECKS); do \
+	  $(MAKE) $$check B0_ODB=$(B0_ODB_OUT) B0_GDS=$(B0_ODB_OUT:.odb=.gds) \
+	    B0_SPEF=$(B0_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	    PLACED=$(B0_ODB_OUT) CLOCK_ODB=$(B0_ODB_OUT) \
+	    CLOCK_SPEF=$(B0_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	    SCAN_DIR=build/scan_$(B0_VARIANT) POWER_ODB=$(B0_ODB_OUT) POWER_DIR=build/power_$(B0_VARIANT) \
+	    POWER_PARASITICS=$(B0_SIGNOFF_OUT)/parasitics TOPMETAL2_GDS=$(B0_ODB_OUT:.odb=.gds) \
+	    || { echo "FAIL  $$check $(B0_VARIANT)"; status=1; }; \
 	done; \
 	exit $$status
