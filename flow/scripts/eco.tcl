@@ -173,8 +173,12 @@ if {$eco_pass == 1} {
 # (run r22: the table read-back and the interpolation sum missed by
 # 0.012 and 0.084 ns). A gate whose output slew exceeds 0.6 ns on a path
 # with less than 0.4 ns of slack first moves to the next drive strength
-# of its kind.
+# of its kind. A gate that has none, such as the two NAND3s of the
+# register read-back that took 1.36 and 1.33 ns to drive 123 and 100 fF
+# (run r26: -0.0046 ns at acc_rdata[5]), gets a buffer beside its
+# output that drives the whole net.
 set weak_sized 0
+set weak_buffered 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [regexp {^(clkbuf|delaybuf|clock_)} [$inst getName]]} continue
@@ -187,18 +191,28 @@ foreach inst [$block getInsts] {
     if {$slew <= 0.6} continue
     set slack [get_property $pin slack_max]
     if {![string is double -strict $slack] || $slack >= 0.4} continue
+    set sized 0
     foreach next {2 4 8} {
       if {$next <= $drive} continue
       set candidate [[ord::get_db] findMaster $stem$next]
       if {$candidate ne "NULL" && [lsearch -exact $::env(DONT_USE_CELLS) $stem$next] < 0} {
         $inst swapMaster $candidate
         incr weak_sized
+        set sized 1
         break
       }
     }
+    if {!$sized && ![string match sg13g2_buf_* [$master getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco${eco_pass}_weak_$weak_buffered -net_name eco${eco_pass}_weak_net_$weak_buffered
+      puts [format "Weak driver [$inst getName] ([$master getName]) at %.3f ns of slew, %.3f ns of slack: buffer beside its output" $slew $slack]
+      incr weak_buffered
+    }
   }
 }
-puts "Weak drivers on slow nets moved up a drive strength: $weak_sized"
+puts "Weak drivers on slow nets moved up a drive strength: $weak_sized, given a buffer: $weak_buffered"
 report_worst_slack -max
 
 # Setup is repaired by sizing and pin swaps only, and slew and
@@ -222,6 +236,39 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(
 # r21). A cell over its limit on the extracted wires moves to the next
 # drive strength of its kind, and an SRAM output gets a buffer beside
 # its pin.
+# The ECO's extraction put one LUT bank output under the macro's 64 fF
+# that the sign-off then read at 65.33 fF (run r26). An SRAM output that
+# drives more than 58 fF here, 0.9 of its limit, gets a buffer beside its
+# pin where its path has 0.3 ns of setup slack to pay for it.
+set sram_buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set net [get_nets -of_objects $pin]
+    set load 0.0
+    foreach corner $::env(CORNERS) {
+      with_output_to_variable net_report [list report_net -corner $corner -digits 4 [get_full_name $net]]
+      if {[regexp {Total capacitance: [0-9.]+-([0-9.]+)} $net_report -> corner_load]} {
+        set load [expr {max($load, $corner_load)}]
+      }
+    }
+    if {$load <= 0.058} continue
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack < 0.3} {
+      puts [format "Capacitance: [get_full_name $pin] drives %.1f fF with %s ns of slack, left" [expr {$load * 1000}] $slack]
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco${eco_pass}_sram_output_$sram_buffered -net_name eco${eco_pass}_sram_output_net_$sram_buffered
+    puts [format "Capacitance: buffer beside [get_full_name $pin], which drove %.1f fF" [expr {$load * 1000}]]
+    incr sram_buffered
+  }
+}
+
 set cap_report $::env(REPORTS_DIR)/eco_max_cap.rpt
 report_check_types -max_capacitance -violators > $cap_report
 set cap_file [open $cap_report]
