@@ -743,32 +743,44 @@ built there from AOI and OAI gates, and with 2:1 muxes in the ECO.
 ================  ============================================  =====  ===========  =====
 Change            Synthesized                                   Cells  Spare cells  Limit
 ================  ============================================  =====  ===========  =====
-1 Overlay skip    ``count_skip`` flip-flop, 28 gates of the     31     18           30
+1 Overlay skip    ``count_skip`` flip-flop, 28 gates of the     31     27           30
                   select, 2 gates at the increment enable
-2 Late-set flag   ``status_late_set`` and ``frame_open``        8      17           30
+2 Late-set flag   ``status_late_set`` and ``frame_open``        8      23           30
                   flip-flops, 4 gates of the set and clear, an
                   A21O for the frame state, 1 gate at
                   read-data bit 15
 ================  ============================================  =====  ===========  =====
 
 The ECO script (``flow/scripts/b0_eco.tcl``) places each spare that drives a
-long wire beside the input that lies farthest from its load. Every long wire
-is then driven by a spare, and an A0 net gains only a short branch. Frame
+long wire beside the input that lies farthest from its load, so that an A0
+net gains only a short branch. A spare's own wire longer than 500 um (300 um
+where it loads only one or two gates) is cut in three by two spare inverters
+at a third and two thirds of its way, a relay, which keeps its polarity: such
+wires broke the antenna rule at the far gate (a cumulative ratio of up to 320
+against 200) and took up to 2 ns on the late-set path in trial layouts. Frame
 start is tapped on a branch of its buffer tree that reaches no mux, because
 the trunk also drives the metadata copy and the enable of the register bank's
-clock gate. The spare cells of change 1 are listed below.
+clock gate, and an added load joins only a copy of a signal whose driver
+stays within the fanout of 8. The spare cells of change 1 are listed below;
+the whole selection lies among the ``meta_active`` registers, and the window
+bits cross to it inverted, so each mux takes its lower entry on A1.
 
 =====  ========  ==================================================  =====================  ==============================
 Cells  Kind      Inputs                                              Output                 Placed beside
 =====  ========  ==================================================  =====================  ==============================
-1      inv       ``tally_window[0]``                                 ``tally_window_0_n``   Window-ID registers
+4      inv       ``tally_window[3:0]``                               ``tally_window_*_n``   Each window-ID register
 8      mux2      S ``tally_window_0_n``, A0 overlay bit of the odd   ``overlay_level0_*``   The two ``meta_active``
                  window, A1 of the even window                                              registers
-4      mux2      S ``tally_window[1]``, A0 and A1 from level 0       ``overlay_level1_*``   ``tally_window[1]``
-2      mux2      S ``tally_window[2]``, A0 and A1 from level 1       ``overlay_level2_*``   ``tally_window[2]``
-1      mux2      S ``tally_window[3]``, A0 and A1 from level 2       ``overlay_level3_0``   ``tally_window[3]``
-1      sdfrbpq   D ``overlay_level3_0``, unit gate's leaf, reset     ``count_skip``         The join mux
-                 tied high
+4      mux2      S ``tally_window_1_n``, A0 upper and A1 lower       ``overlay_level1_*``   Between the two muxes that it
+                 entry from level 0                                                         takes
+2      mux2      S ``tally_window_2_n`` (relayed), A0 and A1 from    ``overlay_level2_*``   Between the two muxes that it
+                 level 1 as above                                                           takes
+1      mux2      S ``tally_window_3_n`` (relayed), A0 and A1 from    ``overlay_level3_0``   Between the two muxes that it
+                 level 2 as above                                                           takes
+6      inv       Relays of ``tally_window_2_n``,                     ``*_relay_1``,         A third and two thirds of the
+                 ``tally_window_3_n`` and ``overlay_level3_0``       ``*_relay_2``          way
+1      sdfrbpq   D ``overlay_level3_0`` (relayed), unit gate's       ``count_skip``         The join mux
+                 leaf, reset tied high
 1      mux2      S ``count_skip``, A0 ``count_enable``, A1 low       ``count_increment``    Bin counters
 =====  ========  ==================================================  =====================  ==============================
 
@@ -786,24 +798,30 @@ Cells  Kind      Inputs                                              Output     
 1      mux2      S and A1 ``frame_held``, A0 frame start             ``frame_open_next``      The frame-start branch
 1      sdfrbpq   D ``frame_open_next``, free leaf, core reset        ``frame_open``           Nearest free leaf to the frame
                                                                                               start
-1      mux2      S ``set_completing_any``, A0 low, A1                ``late_set``             The flag
+1      mux2      S ``set_completing_any`` (relayed), A0 low, A1      ``late_set``             The flag
                  ``frame_open_next``
 1      mux2      S ``access_state[1]``, A0 ``access_state[0]``, A1   ``access_execute``       ``access_state``
                  low
 1      nand2     ``access_execute``, STATUS select                   ``status_read_n``        Read-data bit 15
 1      nor2      ``status_read_n``, ``tbl_we``                       ``late_clear``           Read-data bit 15
 1      inv       ``late_clear``                                      ``late_clear_n``         The NOR2 of ``late_clear``
-1      mux2      S ``late_clear_n``, A0 low, A1 ``status_late_set``  ``late_held``            The flag
+1      mux2      S ``late_clear_n`` (relayed), A0 low, A1            ``late_held``            The flag
+                 ``status_late_set``
 1      mux2      S ``late_set``, A0 ``late_held``, A1 ``late_set``   ``late_next``            The flag
-1      sdfrbpq   D ``late_next``, free leaf, core reset              ``status_late_set``      Nearest free leaf to the frame
-                                                                                              start
-1      and2      ``status_late_set``, ``late_clear``                 ``late_read``            Read-data bit 15
+1      sdfrbpq   D ``late_next``, free leaf, core reset              ``status_late_set``      Latest-clocked free leaf near
+                                                                                              the frame start
+1      and2      ``status_late_set`` (relayed), ``late_clear``       ``late_read``            Read-data bit 15
 1      or2       A0's D input of ``acc_rdata[15]``, ``late_read``    ``read_word_15``         Read-data bit 15
+6      inv       Relays of ``set_completing_any``, ``late_clear_n``  ``*_relay_1``,           A third and two thirds of the
+                 and ``status_late_set``                             ``*_relay_2``            way
 =====  ========  ==================================================  =======================  ==============================
 
-Free-running spare flip-flops lie only in the west half of the core, so the
-flag and ``frame_open`` take the pair nearest the frame start, between it and
-the links' receive logic. A set can complete late in the cycle, and so can
+Free-running spare flip-flops lie only in the west half of the core, so
+``frame_open`` takes the one nearest the frame start, between it and the
+links' receive logic, and the flag, of those within 40 um of the nearest,
+the one whose clock arrives latest: in a trial layout on the r24 database
+the flag's set path missed setup by 0.148 ns from a flip-flop clocked
+0.235 ns before its neighbour in the same group. A set can complete late in the cycle, and so can
 the frame start, so both reach the flag through one long wire each within
 the cycle. Routing must end with no violation and no antenna. A diode would
 be an added cell, so an antenna is mended only with jumpers, and then by

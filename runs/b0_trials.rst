@@ -1,0 +1,69 @@
+.. ----------------------------------------------------------------
+.. b0_trials.rst    Revision B0 layouts on A0 databases
+.. ----------------------------------------------------------------
+
+=====================================
+B0 layouts on the A0 databases
+=====================================
+
+Revision B0 is laid out by ``make b0-layout`` (``flow/scripts/b0_eco.tcl``)
+from A0's final database, with the spare cells only. The trials below ran
+the layout stage on the database of run r24 with four threads, the
+variant's sign-off and the gate-count and base-layer checks; they decided
+the script's structure. The variants' final layouts on the A0 database of
+run r26 are recorded in ``r26_r27_final.rst``.
+
+Trial 1: selection split between two places
+===========================================
+
+As first written, change 1 placed level 0 of the window selection beside the
+``meta_active`` registers and levels 1 to 3 beside the window-ID registers,
+so eight level-0 outputs crossed, and the window registers' own nets drove
+the far mux selects. Change 2 drove each long wire from one spare. Routing
+left antenna nets (check_antennas, cumulative area ratio against 200)::
+
+    B0 antennas after routing: 2 (u_zone_stats.overlay_level0_2, u_zone_stats.tally_window\[1\]), inserting jumpers
+    B0 antennas after jumpers: 2 (u_zone_stats.overlay_level0_2, u_zone_stats.tally_window\[1\]), routing them again
+
+``overlay_level0_2`` crossed 403 um to one mux input (ratio 271), and
+``tally_window[1]``, an A0 net rerouted to four far selects, reached 209
+on an A0 hold buffer. On r22's database the late-set flag had kept one or
+two antenna nets (``status_late_set``, ratio 320; ``late_clear_n``) and
+missed setup by 0.58 ns, where a NOR2 drove 0.189 pF in 1.99 ns. Jumpers
+did not mend any of them, since the kit's rule is cumulative. The trial
+was stopped.
+
+Trial 2: selection beside the metadata, relays
+==============================================
+
+The whole selection moved beside the ``meta_active`` registers, each window
+bit crossing inverted from a spare inverter beside its register, and every
+spare wire longer than 500 um (300 um for one or two loads) was cut by two
+spare inverters, a relay. Change 1 took 27 spare cells and change 2 23.
+Variant b0 routed with 0 violations and no antenna net on the first pass,
+and its sign-off passed equivalence against the patched RTL, the frozen
+base (placement, base layers, clock tree, pins, outline), LVS, DRC and IR
+drop. It failed two items of its own: setup on the flag's set path by
+0.148 ns (``u_curve_gen.cg_req`` through the east link's tap, the NOR2 and
+two relays into ``spare_grid_4_6_sdfrbpq_1_1``, whose clock arrived
+0.235 ns before that of ``spare_grid_4_6_sdfrbpq_1_2`` beside it), and
+fanout, where two added reset loads took a core-reset buffer
+(``place21678``) to 10 against 8. It also carried r24's own slew miss. On this layout the gate-count check
+passed (27 and 23 gates, every one a spare, no cell added, removed, moved
+or resized, no clock buffer changed) and the XOR of every layer up to Cont
+against A0 found no difference (10 of 10 layers).
+
+Trial 3: latest-clocked flag, fanout room
+=========================================
+
+The flag now takes, of the free-running spare flip-flops within 40 um of the
+nearest, the one with the latest clock, and an added load joins only a copy
+whose driver has fewer than 8 loads. Variant b0 routed with 0 violations and
+no antenna net, and its sign-off passed 29 checks, slack among them (39 of
+39 items); it failed electrical only on r24's LUT data input slew, which
+the A0 ECO of run r25 removed, and record, which had no row for the
+variant yet. On its slow-corner extraction the flag's D input kept
++0.024 ns of setup, ``acc_rdata[15]`` (behind the added OR2) +0.040 ns
+and ``count_skip`` +2.550 ns. Variant b0_flag routed after the stage's own second routing of
+one antenna net, ``net24223``, an A0 net from the frame start that the
+router had moved though B0 did not touch it.
