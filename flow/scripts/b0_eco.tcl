@@ -388,10 +388,24 @@ if {1 in $changes} {
   # stub each; rerouted to four far mux selects, tally_window[1] broke
   # the antenna rule (ratio 209 against 200, r24 database). With an
   # inverted select each mux takes its lower entry on A1.
+  #
+  # In A0 a window register's only load is on the scan path, often a hold
+  # buffer that sits up to 120 um away. A stub added to that net and the
+  # net rerouted with it still broke the rule at the hold buffer's small
+  # gate (tally_window[1], ratio 202.5 against 200, on the final A0
+  # database), so where the only load is a hold buffer the bit is tapped
+  # at that buffer's output, which carries the same value, and the
+  # register's own net stays as A0 routed it.
   set window_n {}
   foreach bit {0 1 2 3} {
-    set inverter [take "overlay|$grid" inv_1 [location [lindex $window_registers $bit]]]
-    link 1 $inverter A [lindex $window $bit]
+    set tap [lindex $window $bit]
+    set loads [lsearch -all -inline -not [lmap iterm [$tap getITerms] {expr {[$iterm isInputSignal] ? $iterm : 0}}] 0]
+    if {[llength $loads] == 1 && [string match sg13g2_dlygate* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set tap [[output_of [[lindex $loads 0] getInst]] getNet]
+      puts "B0 window bit $bit tapped after [[[lindex $loads 0] getInst] getName]"
+    }
+    set inverter [take "overlay|$grid" inv_1 [location [[driver_of $tap] getInst]]]
+    link 1 $inverter A $tap
     lappend window_n [drive 1 $inverter u_zone_stats.tally_window_${bit}_n]
   }
 
@@ -417,15 +431,16 @@ if {1 in $changes} {
     lappend muxes [lmap entry $level {lindex $entry 1}]
   }
 
-  # The selects of bits 2 and 3 load only two muxes and one, so their
-  # crossings are cut by a relay beyond 300 um, as is the selection's
-  # result on its way to the skip register.
+  # The select of bit 1 loads four muxes and is cut by a relay beyond
+  # 500 um, those of bits 2 and 3 load two muxes and one and are cut
+  # beyond 300 um, as is the selection's result on its way to the skip
+  # register.
   foreach bit {0 1 2 3} {
     set loads [lindex $muxes $bit]
     set select [lindex $window_n $bit]
-    if {[llength $loads] <= 2} {
+    if {[llength $loads] <= 4} {
       set select [relay 1 $select [centre [lmap mux $loads {location $mux}]] \
-                    u_zone_stats.tally_window_${bit}_n 300]
+                    u_zone_stats.tally_window_${bit}_n [expr {[llength $loads] <= 2 ? 300 : 500}]]
     }
     foreach mux $loads {
       link 1 $mux S $select
