@@ -2,16 +2,16 @@ name,figure,value
 avezzano_tmo,bench_cycles,412423
 avezzano_tmo,bench_latency_cycles,20
 avezzano_tmo,bench_pixels_per_cycle,1
-avezzano_tmo,cell_area_um2,985680
+avezzano_tmo,cell_area_um2,986036
 avezzano_tmo,core_area_um2,3.28013e+06
 avezzano_tmo,die_area_um2,3.36139e+06
-avezzano_tmo,excepted_endpoints,2324
+avezzano_tmo,excepted_endpoints,2320
 avezzano_tmo,exceptions,15
-avezzano_tmo,hold_slack_ns,0.037795
+avezzano_tmo,hold_slack_ns,0.04614
 avezzano_tmo,max_delays_ns,47.518
 avezzano_tmo,period_ns,7.518
-avezzano_tmo,power_mw,20.5383
-avezzano_tmo,setup_slack_ns,-0.004603
+avezzano_tmo,power_mw,20.5377
+avezzano_tmo,setup_slack_ns,0.090456
 avezzano_tmo,synth_cells,103504
-avezzano_tmo,timed_endpoints,29720
-avezzano_tmo,wire_length_um,3.6773e+06
+avezzano_tmo,timed_endpoints,29718
+avezzano_tmo,wire_length_um,3.67706e+06
