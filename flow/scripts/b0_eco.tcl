@@ -613,19 +613,42 @@ if {2 in $changes} {
   link 2 $repeater A $late_clear
   set late_clear_n [drive 2 $repeater u_config_regs.late_clear_n]
 
-  # Late set, then the flag: set wins over clear
-  set late [take $grid mux2_1 [location $flag]]
+  # Late set, then the flag: set wins over clear. The flag's next state
+  # is late_held | (set_completing_any & frame_open_next), formed as
+  # set_completing_any ? (late_held | frame_open_next) : late_held, so
+  # that the set, which arrives last, passes one mux instead of two: with
+  # two, the set path missed setup by 0.048 and 0.149 ns in the two
+  # variants on the final A0 database. The OR takes a mux whose A1 is
+  # held high by the nearest tie-high cell.
+  set tie_high_cell NULL
+  set tie_high_distance Inf
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_tiehi"} continue
+    set d [distance [location $inst] [location $flag]]
+    if {$d < $tie_high_distance} {
+      set tie_high_distance $d
+      set tie_high_cell $inst
+    }
+  }
+  if {$tie_high_cell eq "NULL"} {
+    utl::error FLW 60 "B0: no tie-high cell"
+  }
+  set flag_high [[output_of $tie_high_cell] getNet]
+
+  set either [take $grid mux2_1 [location $flag]]
   set keep [take $grid mux2_1 [location $flag]]
   set next [take $grid mux2_1 [location $flag]]
-  link 2 $late S [relay 2 $completing_any [location $late] u_config_regs.set_completing_any]
-  link 2 $late A1 $frame_open_next
-  set late_set [drive 2 $late u_config_regs.late_set]
   set status_late_set [drive 2 $flag u_config_regs.status_late_set]
   link 2 $keep S [relay 2 $late_clear_n [location $keep] u_config_regs.late_clear_n]
   link 2 $keep A1 $status_late_set
-  link 2 $next S $late_set
-  link 2 $next A0 [drive 2 $keep u_config_regs.late_held]
-  link 2 $next A1 $late_set
+  set late_held [drive 2 $keep u_config_regs.late_held]
+  link 2 $either S $late_held
+  link 2 $either A0 $frame_open_next
+  link 2 $either A1 $flag_high
+  set held_or_open [drive 2 $either u_config_regs.late_held_or_open]
+  link 2 $next S [relay 2 $completing_any [location $next] u_config_regs.set_completing_any]
+  link 2 $next A0 $late_held
+  link 2 $next A1 $held_or_open
   link 2 $flag D [drive 2 $next u_config_regs.late_next]
   link 2 $flag RESET_B [nearest_copy $reset [location $flag]]
 
