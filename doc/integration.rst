@@ -47,9 +47,8 @@ inputs, so that the chip's driver is timed once, and they carry no OCV
 derate. The SRAM views of the fast corner are at -55 C, the nearest that the
 kit provides.
 
-The committed views are those of run r24. That database leaves one LUT
-bank data input 0.6 ps over its slew limit and is not signed off, so the
-views will be written again from the signed-off database.
+The committed views are those of the final database of run r27, whose
+sign-off rebuilt them and found them equal.
 
 2 Pin Order
 ===========
@@ -60,8 +59,8 @@ each edge, with the span of their centres from the die's lower left corner.
 West and east groups are listed north to south, north and south groups west
 to east. Pins on the west and east edges are on Metal3 at a pitch of
 0.84 um, and those on the north and south edges on Metal2 at 0.96 um. Every
-pin is 0.2 x 0.72 um. The positions are those of run r21, and the pin table
-gives each pin exactly.
+pin is 0.2 x 0.72 um. The positions have not changed since run r21, and
+the pin table gives each pin exactly.
 
 =====  ======================================================================  ====  =======================
 Edge   Groups, in order                                                        Pins  Span (um)
@@ -95,7 +94,7 @@ that offset between the tiles.
 
 The block's supply pins are its vertical TopMetal1 straps, VDD and VSS,
 2.2 um wide, which run the full height of the core. VDD and VSS straps
-alternate, so each net repeats every 75.6 um. The straps of run r21
+alternate, so each net repeats every 75.6 um. The straps, unchanged since r21,
 are listed below.
 
 ====  ======  =============================
@@ -108,12 +107,13 @@ VSS   31      x 23.68 and 2,291.68
 The chip's horizontal TopMetal2 straps cross these pins and join them by
 vias at the crossings. The block's static drop is computed with the grid fed
 at those crossings, for chip straps of VDD and VSS every 150 um, VDD centred
-37.5 um above the die's south edge and VSS 75 um above each VDD strap. Run
-r21 read 1.48 mV (0.123%) on VDD and 1.37 mV (0.114%) on VSS, against a
-limit of 3% on each rail. That analysis fed 290 VDD and 270 VSS points, taken
-from an earlier floorplan that lacked the easternmost strap of each net, so
-the full set of 300 and 279 crossings can only lower the drop. The chip's own
-drop adds to the block's, and the chip's budget must leave room for it.
+37.5 um above the die's south edge and VSS 75 um above each VDD strap: all
+300 VDD and 279 VSS crossings, which ``make power-sources`` lists from the
+floorplan. Run r27 read 1.63 mV (0.136%) on VDD and 1.44 mV (0.120%) on
+VSS, against a limit of 3% on each rail; run r26, with an older list that
+lacked the easternmost strap of each net, read 1.62 mV and 1.44 mV, since
+the worst points lie in the west. The chip's own drop adds to the block's,
+and the chip's budget must leave room for it.
 
 The block draws no TopMetal2 shape, and its abstract has no obstruction on
 that layer, so the chip owns TopMetal2 and its rules. Where two TopMetal2
@@ -129,25 +129,24 @@ and a skew of at most 0.6 ns at the slow corner, to match the output
 formatter and the exchange partners. The timing models give the insertion
 delay from each clock port to the block's earliest and latest sinks, for a
 rising edge with no transition at the port and without OCV. The figures of
-run r21 are listed below, with the mean arrival at the registers, from which
-the port budgets count.
+the committed models (run r27) are listed below, with the mean arrival at
+the registers, from which the port budgets count.
 
 ============  ======  =================  ===============  ===============
 Clock         Corner  Earliest sink      Latest sink      Mean register
                       (ns)               (ns)             arrival (ns)
 ============  ======  =================  ===============  ===============
-``clk_core``  Slow    1.850              2.419            2.006
-``clk_core``  Fast    0.801              1.137            0.906
-``clk_ring``  Slow    0.964              1.069            1.044
-``clk_ring``  Fast    0.450              0.497            0.484
+``clk_core``  Slow    1.832              2.329            1.981
+``clk_core``  Fast    0.789              1.085            0.883
+``clk_ring``  Slow    0.967              1.076            1.048
+``clk_ring``  Fast    0.443              0.491            0.477
 ============  ======  =================  ===============  ===============
 
 With the ``sg13g2_buf_4`` driver of the constraints at the port and 5% OCV,
-the sign-off of run r21 reads a mean ``clk_core`` arrival of 2.232 ns at the
-slow corner and 0.974 ns at the fast corner. The block's own clock check
-reads an insertion delay of 2.776 ns and a skew of 0.598 ns on ``clk_core``
-at the slow corner, with maximum wire parasitics (2.705 ns and 0.547 ns in
-run r24, whose models were not read for the table). The chip balances
+the sign-off of run r27 reads a mean ``clk_core`` arrival of 2.206 ns at the
+slow corner and 0.963 ns at the fast corner. The block's own clock check
+reads an insertion delay of 2.691 ns and a skew of 0.532 ns on ``clk_core``
+at the slow corner, with maximum wire parasitics (run r27). The chip balances
 ``clk_core`` at the pins of all tiles and at the output formatter against the
 models' figures. ``clk_ring`` is asynchronous to ``clk_core`` and needs no
 balancing against it.

@@ -39,6 +39,9 @@ r21    ECO, sign-off    -0.006 [3]  -0.006 [3]  +0.026     n/a              0   
 r22    GDS, sign-off    -0.084 [3]  -0.095 [3]  +0.044     0                0      1,005,800 um2 cells
 r23    GDS, sign-off    +0.039 [3]  0 [3]       +0.031     0                0      985,550 um2 cells
 r24    ECO, sign-off    +0.049 [3]  0 [3]       +0.043     n/a              0      985,730 um2 cells
+r25    ECO, sign-off    +0.008 [3]  0 [3]       +0.043     n/a              0      985,718 um2 cells
+r26    GDS, sign-off    -0.005 [3]  -0.005 [3]  +0.038     0                0      985,680 um2 cells
+r27    GDS, sign-off    +0.090 [3]  0 [3]       +0.046     0                0      986,036 um2 cells
 =====  ===============  ==========  ==========  =========  ===============  =====  ==========================
 
 [1] summed over the 20 worst endpoints of each path group only.
@@ -65,4 +68,7 @@ Records: ``r01_hist_bins.rst``, ``r02_first_place.rst``,
 ``r20_r21_clean_flow_eco.rst`` (with ``r20_signoff.txt`` and ``r21_signoff.txt``),
 ``r21_slow_corner_checks.rst``, ``r22_read_lead.rst`` (with ``r22_signoff.txt``),
 ``r23_lead_room.rst`` (with ``r23_signoff.txt``),
-``r24_eco_second_pass.rst`` (with ``r24_signoff.txt``).
+``r24_eco_second_pass.rst`` (with ``r24_signoff.txt``),
+``r25_sram_input_buffers.rst`` (with ``r25_signoff.txt``),
+``r26_r27_final.rst`` (with ``r26_signoff.txt`` and ``r27_signoff.txt``),
+``b0_trials.rst`` (revision B0 layouts).

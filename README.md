@@ -10,33 +10,42 @@ sends 30-bit RGB to the output formatter. A register ring on its own clock loads
 the tables and reads status. The block is closed flat in IHP SG13G2 at 133 MHz
 with 14 SRAMs, as revision A0 with spare cells, to be respun in metal only as B0.
 
-![Routed layout, run r24](runs/routed.png)
+![Placed and routed layout, run r27](runs/routed.png)
 
-The block is **not signed off**. `make signoff` carries the frozen RTL through
-synthesis, placement, the clock tree, routing and GDS (`make finish`), an ECO
-on the routed database (`make eco`: clock trim, slew and weak-driver sizing,
-setup sizing, hold and capacitance repair on extractions scaled to each
+Revision A0 is **signed off**: run r27, `make signoff-a0 SIGNOFF_ARGS=--release`
+on a clean checkout, read SIGNOFF PASS with the release bars, and every own
+script passes at the specification's conditions. `make signoff` carries the
+frozen RTL through synthesis, placement, the clock tree, routing and GDS
+(`make finish`), an ECO on the routed database (`make eco`: clock trim,
+weak-driver sizing and buffering, setup sizing, hold repair, a buffer beside
+each SRAM pin near its slew or load limit, on extractions scaled to each
 corner, then a second sizing pass on the rerouted database), the hand-off
-views (`make handoff`), the sign-off command in both modes and the project's
-own scripts. On the final database (run r24) the sign-off passes 28 checks,
-among them setup (+0.049 ns) and hold (+0.043 ns) in both modes at every
-corner, the clock checks, capacitance, DRC, LVS, IR drop, equivalence and
-the netlist simulations. One LUT bank data input exceeds its slew limit
-(0.5958 ns against 0.5952 ns at the slow corner, and two inputs by up to
-0.013 ns at the fast corner), which stands with its figures in
-`signoff/pending`. The run also failed its record check, which compared it
-with the r21 figures of the checkout it ran in; `runs/signoff.csv` now
-holds those of r23. Every own script passes at the specification's
-conditions, the clock check and idle power at the slow corner.
+views (`make handoff`), the sign-off command in both modes, the project's
+own scripts, and then revision B0 in both variants (`make signoff-b0`). On
+the final database the sign-off passes 30 checks, among them setup
+(+0.090 ns) and hold (+0.046 ns) in both modes at every corner, the clock
+checks, slew and capacitance, DRC, LVS, IR drop, equivalence, the netlist
+simulations, the committed hand-off views (`rebuilt`, 6 of 6) and the
+record. `signoff/pending` is empty.
 
-`make signoff` ran whole from a clean checkout of 1e5345d in 2 h 4 min
-(run r23), which met setup and hold and missed on four pins' slew and by
-0.004 ns on the own skew check. Run r24 is r23's database with the second
-ECO pass of 9305e97 and its sign-off, not a whole run of the final commit.
-The metal-only revision B0 has its patches, sign-off configurations, layout
-stage and checks, but no B0 layout is closed: both variants routed without
-DRC violations on r22's database and kept one or two antenna nets, and the
-late-set flag missed setup (specification, section 9.4).
+How r27 ran, exactly: it was cloned at 3521cab and fast-forwarded to
+7ae7b3a while its flow ran, before its hand-off and sign-off steps; those
+commits add the committed views and `runs/signoff.csv`, built and recorded
+from the same final database by a separate run of the same ECO on the
+routed database of run r26, and the B0 script, which `signoff-a0` does not
+run (`runs/r26_r27_final.rst`). The flow repeats exactly at its thread
+count: two runs of the clock stage and two runs of the ECO from the same
+inputs wrote identical databases. Run r26, the whole `make signoff` of
+c131242, missed setup by 0.0046 ns and one SRAM output's load by 1.3 fF;
+the ECO's weak-driver buffers and SRAM output buffers of 4b8f801 closed
+both.
+
+Revision B0 is **not signed off**. Both variants are laid out on the final A0
+database from its spare cells only; their sign-offs are recorded in
+`runs/b0_trials.rst`.
+
+Release 1.0 is declared on the commit that holds this README: A0 is signed
+off as above, B0 is not, and the README's figures are those of run r27.
 
 RTL freeze: commit 8805ccc ("Clock the pixel units' stage and capture gates
 from clk_core"). The outline that it fixes at 53% utilization and about 1.6:1
@@ -53,18 +62,18 @@ and the run that produced each. Runs are described under `runs/`.
 |------------------------------------------|--------------------------------|----------------------------------|----------------|
 | Throughput                               | at least 1.0 pixel per cycle   | 1.0                              | bench workload |
 | Pixel latency                            | constant, at most 22 cycles    | 20, constant                     | bench workload |
-| Setup, every corner and mode             | met after routing              | +0.049 ns (sign-off)             | r24            |
-| Hold, every corner and mode              | met after routing              | +0.043 ns (sign-off)             | r24            |
-| Clock insertion delay, clk_core          | at most 3.0 ns, slow, max RC   | 2.705 ns (0.295 ns margin)       | r24            |
-| Clock skew, clk_core                     | at most 0.6 ns, slow, max RC   | 0.547 ns (0.053 ns margin)       | r24            |
-| Clock port skew, clock-pin slew          | sign-off limits                | met                              | r24            |
-| Slew and capacitance                     | Liberty limits                 | cap met, 1 pin 0.6 ps over slew  | r24            |
-| Idle standard-cell power                 | at most 15% of full load, slow | 14.6% (9.608 of 65.730 mW)       | r24            |
-| Static IR drop                           | at most 3% per rail            | 0.14% (1.63 mV)                  | r24            |
-| DRC, LVS                                 | clean                          | clean                            | r24            |
-| Spare cells                              | 2%, five kinds, 150 um         | 2.82%, five kinds, 116.4 um      | r24            |
-| Histogram increment enable               | at least 1 ns setup slack      | 2.567 ns (1.567 ns margin)       | r24            |
-| Scan chains                              | eight, shift through each      | 705 x 6, 700, 114, all shift     | r24            |
+| Setup, every corner and mode             | met after routing              | +0.090 ns (sign-off)             | r27            |
+| Hold, every corner and mode              | met after routing              | +0.046 ns (sign-off)             | r27            |
+| Clock insertion delay, clk_core          | at most 3.0 ns, slow, max RC   | 2.691 ns (0.309 ns margin)       | r27            |
+| Clock skew, clk_core                     | at most 0.6 ns, slow, max RC   | 0.532 ns (0.068 ns margin)       | r27            |
+| Clock port skew, clock-pin slew          | sign-off limits                | 0.357 of 0.5 ns, 96 of 150 ps    | r27            |
+| Slew and capacitance                     | Liberty limits                 | met; worst 0.490 ns, 58.4 fF     | r27            |
+| Idle standard-cell power                 | at most 15% of full load, slow | 14.6% (9.604 of 65.707 mW)       | r27            |
+| Static IR drop                           | at most 3% per rail            | 0.136% (1.63 mV)                 | r27            |
+| DRC, LVS                                 | clean                          | clean                            | r27            |
+| Spare cells                              | 2%, five kinds, 150 um         | 2.82%, five kinds, 116.4 um      | r27            |
+| Histogram increment enable               | at least 1 ns setup slack      | 2.619 ns (1.619 ns margin)       | r27            |
+| Scan chains                              | eight, shift through each      | 705 x 6, 700, 114, all shift     | r27            |
 | Cell count (estimate)                    | about 31,000                   | 49,723 logic cells at 8 bins     | r21 netlist    |
 
 ## Layout of the repository
@@ -127,26 +136,26 @@ the ECO script and the pin table of the final database into
 Revision B0 is built by `make b0-rtl`, `make b0-synth` and
 `make b0-layout B0_VARIANT=b0` (or `b0_flag`), from the patches in `eco/`,
 and checked by `make check-eco-gates` (spare gates of each change, at most
-30), `make check-base-layers` (XOR of every layer up to Cont against A0) and
-`signoff run signoff/avezzano_tmo_b0.toml` (and `_b0_flag`). Each of these
-checks has a bad input (`test-eco-gates-check`, `test-base-layers-check`,
+30), `make check-base-layers` (XOR of every layer up to Cont against A0),
+`make check-spares-b0` and `signoff run signoff/avezzano_tmo_b0.toml` (and
+`_b0_flag`); `make signoff-b0` runs all of them, with the hand-off views,
+the sign-off and the own layout checks, for both variants, and
+`make signoff-b0-variant B0_VARIANT=...` for one. Each of the B0 checks has
+a bad input (`test-eco-gates-check`, `test-base-layers-check`,
 `test-spares-b0-check`).
 
 The sign-off runs without the kit's extra DRC rules, as a release of a block
 over 10,000 cells does. The idle-power figures of the sign-off (20.5 mW on
 the workload) and of the own check differ because the sign-off averages
 over the whole bench run, in which 4.5% of the cycles carry pixels (run
-record r21, slow-corner checks). The IR-drop feed points in
-`signoff/avezzano_tmo.power.toml` come from an earlier floorplan and miss
-the easternmost VDD and VSS straps, so the IR figure is slightly
-pessimistic. In the pin table, the west and east link groups of
-neighbouring tiles stand up to 53.76 um out of line (integration notes,
-section 2).
+record r21, slow-corner checks). In the pin table, the west and east link
+groups of neighbouring tiles stand up to 53.76 um out of line (integration
+notes, section 2).
 
-Margins remain small. The ECO's reroute has moved setup by up to 0.2 ns from
-its estimate, which the second pass absorbs, and the skew is read on an
-extraction that differs from the ECO's own by up to 0.06 ns (runs r23 and
-r24).
+Margins remain small: setup +0.090 ns and hold +0.046 ns at sign-off, and
+the ECO's reroute has moved setup by up to 0.2 ns from its own estimate
+(runs r22 to r27). Commits after r27 change only the B0 script, records and
+documents, none of which `signoff-a0` reads.
 
 The sign-off limits plan 62,000 cells, twice the specification's estimate of
 31,000. The synthesized netlist holds 49,723 logic cells, and the
