@@ -743,7 +743,7 @@ built there from AOI and OAI gates, and with 2:1 muxes in the ECO.
 ================  ============================================  =====  ===========  =====
 Change            Synthesized                                   Cells  Spare cells  Limit
 ================  ============================================  =====  ===========  =====
-1 Overlay skip    ``count_skip`` flip-flop, 28 gates of the     31     27           30
+1 Overlay skip    ``count_skip`` flip-flop, 28 gates of the     31     29           30
                   select, 2 gates at the increment enable
 2 Late-set flag   ``status_late_set`` and ``frame_open``        8      23           30
                   flip-flops, 4 gates of the set and clear, an
@@ -754,7 +754,8 @@ Change            Synthesized                                   Cells  Spare cel
 The ECO script (``flow/scripts/b0_eco.tcl``) places each spare that drives a
 long wire beside the input that lies farthest from its load, so that an A0
 net gains only a short branch. A spare's own wire longer than 500 um (300 um
-where it loads only one or two gates) is cut in three by two spare inverters
+where it loads only one or two gates, and for the window selects only where
+they load four gates or fewer) is cut in three by two spare inverters
 at a third and two thirds of its way, a relay, which keeps its polarity: such
 wires broke the antenna rule at the far gate (a cumulative ratio of up to 320
 against 200) and took up to 2 ns on the late-set path in trial layouts. Frame
@@ -768,16 +769,17 @@ bits cross to it inverted, so each mux takes its lower entry on A1.
 =====  ========  ==================================================  =====================  ==============================
 Cells  Kind      Inputs                                              Output                 Placed beside
 =====  ========  ==================================================  =====================  ==============================
-4      inv       ``tally_window[3:0]``                               ``tally_window_*_n``   Each window-ID register
+4      inv       ``tally_window[3:0]``, after the hold buffer that   ``tally_window_*_n``   Each window-ID register or its
+                 is a register's only load in A0                                            hold buffer
 8      mux2      S ``tally_window_0_n``, A0 overlay bit of the odd   ``overlay_level0_*``   The two ``meta_active``
                  window, A1 of the even window                                              registers
-4      mux2      S ``tally_window_1_n``, A0 upper and A1 lower       ``overlay_level1_*``   Between the two muxes that it
-                 entry from level 0                                                         takes
+4      mux2      S ``tally_window_1_n`` (relayed), A0 upper and A1   ``overlay_level1_*``   Between the two muxes that it
+                 lower entry from level 0                                                   takes
 2      mux2      S ``tally_window_2_n`` (relayed), A0 and A1 from    ``overlay_level2_*``   Between the two muxes that it
                  level 1 as above                                                           takes
 1      mux2      S ``tally_window_3_n`` (relayed), A0 and A1 from    ``overlay_level3_0``   Between the two muxes that it
                  level 2 as above                                                           takes
-6      inv       Relays of ``tally_window_2_n``,                     ``*_relay_1``,         A third and two thirds of the
+8      inv       Relays of ``tally_window_1_n`` to                   ``*_relay_1``,         A third and two thirds of the
                  ``tally_window_3_n`` and ``overlay_level3_0``       ``*_relay_2``          way
 1      sdfrbpq   D ``overlay_level3_0`` (relayed), unit gate's       ``count_skip``         The join mux
                  leaf, reset tied high
@@ -798,8 +800,8 @@ Cells  Kind      Inputs                                              Output     
 1      mux2      S and A1 ``frame_held``, A0 frame start             ``frame_open_next``      The frame-start branch
 1      sdfrbpq   D ``frame_open_next``, free leaf, core reset        ``frame_open``           Nearest free leaf to the frame
                                                                                               start
-1      mux2      S ``set_completing_any`` (relayed), A0 low, A1      ``late_set``             The flag
-                 ``frame_open_next``
+1      mux2      S ``late_held``, A0 ``frame_open_next``, A1 high    ``late_held_or_open``    The flag
+                 (nearest tie-high cell)
 1      mux2      S ``access_state[1]``, A0 ``access_state[0]``, A1   ``access_execute``       ``access_state``
                  low
 1      nand2     ``access_execute``, STATUS select                   ``status_read_n``        Read-data bit 15
@@ -807,7 +809,8 @@ Cells  Kind      Inputs                                              Output     
 1      inv       ``late_clear``                                      ``late_clear_n``         The NOR2 of ``late_clear``
 1      mux2      S ``late_clear_n`` (relayed), A0 low, A1            ``late_held``            The flag
                  ``status_late_set``
-1      mux2      S ``late_set``, A0 ``late_held``, A1 ``late_set``   ``late_next``            The flag
+1      mux2      S ``set_completing_any`` (relayed), A0              ``late_next``            The flag
+                 ``late_held``, A1 ``late_held_or_open``
 1      sdfrbpq   D ``late_next``, free leaf, core reset              ``status_late_set``      Latest-clocked free leaf near
                                                                                               the frame start
 1      and2      ``status_late_set`` (relayed), ``late_clear``       ``late_read``            Read-data bit 15
@@ -821,7 +824,11 @@ Free-running spare flip-flops lie only in the west half of the core, so
 links' receive logic, and the flag, of those within 40 um of the nearest,
 the one whose clock arrives latest: in a trial layout on the r24 database
 the flag's set path missed setup by 0.148 ns from a flip-flop clocked
-0.235 ns before its neighbour in the same group. A set can complete late in the cycle, and so can
+0.235 ns before its neighbour in the same group. The flag's next state,
+``late_held | (set_completing_any & frame_open_next)``, is formed as
+``set_completing_any ? (late_held | frame_open_next) : late_held``, so that
+the set, which arrives last, passes one mux: through two, it missed setup
+by 0.048 ns (b0) and 0.149 ns (b0_flag) on the final A0 database. A set can complete late in the cycle, and so can
 the frame start, so both reach the flag through one long wire each within
 the cycle. Routing must end with no violation and no antenna. A diode would
 be an added cell, so an antenna is mended only with jumpers, and then by
