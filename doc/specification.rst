@@ -745,7 +745,7 @@ Change            Synthesized                                   Cells  Spare cel
 ================  ============================================  =====  ===========  =====
 1 Overlay skip    ``count_skip`` flip-flop, 28 gates of the     31     29           30
                   select, 2 gates at the increment enable
-2 Late-set flag   ``status_late_set`` and ``frame_open``        8      23           30
+2 Late-set flag   ``status_late_set`` and ``frame_open``        8      24           30
                   flip-flops, 4 gates of the set and clear, an
                   A21O for the frame state, 1 gate at
                   read-data bit 15
@@ -813,10 +813,12 @@ Cells  Kind      Inputs                                              Output     
                  ``late_held``, A1 ``late_held_or_open``
 1      sdfrbpq   D ``late_next``, free leaf, core reset              ``status_late_set``      Latest-clocked free leaf near
                                                                                               the frame start
-1      and2      ``status_late_set`` (relayed), ``late_clear``       ``late_read``            Read-data bit 15
+1      nor2      ``status_late_set`` inverted by three relays,       ``late_read``            Read-data bit 15
+                 ``late_clear_n``
 1      or2       A0's D input of ``acc_rdata[15]``, ``late_read``    ``read_word_15``         Read-data bit 15
-6      inv       Relays of ``set_completing_any``, ``late_clear_n``  ``*_relay_1``,           A third and two thirds of the
-                 and ``status_late_set``                             ``*_relay_2``            way
+7      inv       Relays of ``set_completing_any`` and                ``*_relay_1`` to         A third and two thirds of the
+                 ``late_clear_n`` (two each), ``status_late_set``    ``*_relay_3``            way; quarters for three
+                 (three)
 =====  ========  ==================================================  =======================  ==============================
 
 Free-running spare flip-flops lie only in the west half of the core, so
@@ -828,7 +830,11 @@ the flag's set path missed setup by 0.148 ns from a flip-flop clocked
 ``late_held | (set_completing_any & frame_open_next)``, is formed as
 ``set_completing_any ? (late_held | frame_open_next) : late_held``, so that
 the set, which arrives last, passes one mux: through two, it missed setup
-by 0.048 ns (b0) and 0.149 ns (b0_flag) on the final A0 database. A set can complete late in the cycle, and so can
+by 0.048 ns (b0) and 0.149 ns (b0_flag) on the final A0 database. The flag's
+850 um crossing to the read gate, cut in three, still broke the antenna
+rule at its last segment there, so it is cut in four by three relays, and
+the read gate, which then takes the flag inverted, is a NOR2 of it and
+``late_clear_n``. A set can complete late in the cycle, and so can
 the frame start, so both reach the flag through one long wire each within
 the cycle. Routing must end with no violation and no antenna. A diode would
 be an added cell, so an antenna is mended only with jumpers, and then by

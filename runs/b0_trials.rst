@@ -67,3 +67,26 @@ variant yet. On its slow-corner extraction the flag's D input kept
 and ``count_skip`` +2.550 ns. Variant b0_flag routed after the stage's own second routing of
 one antenna net, ``net24223``, an A0 net from the frame start that the
 router had moved though B0 did not touch it.
+
+On the final A0 database
+========================
+
+The final A0 database is that of run r27. Each layout below ran the
+variant's ``make signoff-b0-variant`` (layout stage, hand-off, sign-off
+with ``--record``, own checks) on it with four threads, and was stopped
+once the next fix was known.
+
+- Script of 0aeb495 (the flag through two muxes): b0 kept one antenna net
+  after its second routing, ``tally_window[1]``, an A0 net rerouted with
+  the added inverter (ratio 202.5 against 200 at its hold buffer's gate).
+  b0_flag routed clean, and its sign-off missed setup on the flag's set
+  path by 0.149 ns (from ``u_curve_gen.cg_req`` through the east link's
+  tap, the NOR2, its repeater, two relays and two muxes).
+- 963c84a (a window bit tapped after the hold buffer that is its
+  register's only load, bit 1's select relayed): b0 routed clean on the
+  first pass, and its sign-off missed setup on the same path by 0.048 ns.
+- 1161a02 (the flag's next state as ``set_completing_any ? (late_held |
+  frame_open_next) : late_held``, so the set passes one mux): b0_flag
+  routed clean, but b0 kept one antenna net after its second routing,
+  ``status_late_set_relay_2``, the last of the three segments of the
+  flag's 850 um crossing to the read gate.

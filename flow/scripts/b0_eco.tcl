@@ -296,15 +296,15 @@ proc drive {change inst name} {
 # database). Such a wire is cut in three by two spare inverters at a
 # third and two thirds of the way to its loads, which keeps the
 # polarity and leaves about 280 um for each gate to drive.
-proc relay {change net point name {limit 500}} {
+proc relay {change net point name {limit 500} {count 2}} {
   set start [location [[driver_of $net] getInst]]
   set length [expr {abs([lindex $point 0] - [lindex $start 0]) + abs([lindex $point 1] - [lindex $start 1])}]
   if {$length <= [ord::microns_to_dbu $limit]} {
     return $net
   }
-  foreach step {1 2} {
-    set at [list [expr {[lindex $start 0] + ([lindex $point 0] - [lindex $start 0]) * $step / 3}] \
-                 [expr {[lindex $start 1] + ([lindex $point 1] - [lindex $start 1]) * $step / 3}]]
+  for {set step 1} {$step <= $count} {incr step} {
+    set at [list [expr {[lindex $start 0] + ([lindex $point 0] - [lindex $start 0]) * $step / ($count + 1)}] \
+                 [expr {[lindex $start 1] + ([lindex $point 1] - [lindex $start 1]) * $step / ($count + 1)}]]
     set inverter [take $::grid inv_1 $at]
     link $change $inverter A $net
     set net [drive $change $inverter ${name}_relay_$step]
@@ -654,10 +654,16 @@ if {2 in $changes} {
 
   # Read-data bit 15. Every other read term of bit 15 is low while
   # STATUS is read, so the flag is ORed in ahead of the register.
-  set read [take late_set and2_1 [location $rdata]]
+  #
+  # The flag's 850 um crossing to the read gate, cut in three, still broke
+  # the antenna rule at the far relay on the final A0 database
+  # (status_late_set_relay_2), so it is cut in four by three relays, and
+  # the read gate, which then takes the flag inverted, is a NOR2 of it
+  # and late_clear_n.
+  set read [take "late_set|$grid" nor2_1 [location $rdata]]
   set merge [take late_set or2_1 [location $rdata]]
-  link 2 $read A [relay 2 $status_late_set [location $read] u_config_regs.status_late_set]
-  link 2 $read B $late_clear
+  link 2 $read A [relay 2 $status_late_set [location $read] u_config_regs.status_late_set 500 3]
+  link 2 $read B $late_clear_n
   link 2 $merge A [[$rdata findITerm D] getNet]
   link 2 $merge B [drive 2 $read u_config_regs.late_read]
   link 2 $rdata D [drive 2 $merge u_config_regs.read_word_15]
