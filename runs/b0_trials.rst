@@ -90,3 +90,29 @@ once the next fix was known.
   routed clean, but b0 kept one antenna net after its second routing,
   ``status_late_set_relay_2``, the last of the three segments of the
   flag's 850 um crossing to the read gate.
+- 6865034 (the flag's crossing to the read gate cut in four, the read gate
+  a NOR2 of the inverted flag and ``late_clear_n``): both variants routed
+  with 0 violations and no antenna net on the first pass.
+
+The sign-off of variant b0 on 6865034 (``b0_signoff.txt``) passed 29
+checks: equivalence against the patched RTL, the frozen base (placement,
+base layers, clock tree, pins, pin order, outline), electrical, the clock
+checks, DRC, LVS, IR drop, the bench, coverage, mutants and the netlist
+simulations. It failed setup by 0.105 ns at the flag's flip-flop, now on
+the clear path: ``u_config_regs.command_addr[12]`` reaches the STATUS
+select at 6.574 ns, and the clear then passes the NAND2, the NOR2, its
+repeater, two relays and three muxes (``late_held``, ``late_held_or_open``
+and ``late_next``), since the one-mux set path put ``late_held`` in front of
+the OR. Variant b0_flag failed the same path by 0.212 ns. On b0 the own
+checks passed where they ran: 29 and 24 gates, every one a spare, no cell
+added, removed, moved or resized and no clock buffer changed; no
+difference on any layer up to Cont against A0 (10 of 10); the spare check
+in its B0 mode (53 used spares, every other spare inert, increment enable
+2.232 ns); clock insertion 2.691 ns and skew 0.533 ns.
+
+The next fix, not run: take the OR from the flag's own output, which is
+early, so that the clear passes two muxes as the set passes one:
+``late_held_or_open = late_clear_n ? (status_late_set | frame_open_next) :
+frame_open_next``, with ``status_late_set | frame_open_next`` from one more
+spare mux (S the flag, A1 high). One mux is about 0.29 ns on this path,
+against misses of 0.105 and 0.212 ns.

@@ -15,3 +15,19 @@ avezzano_tmo,setup_slack_ns,0.090456
 avezzano_tmo,synth_cells,103504
 avezzano_tmo,timed_endpoints,29718
 avezzano_tmo,wire_length_um,3.67706e+06
+avezzano_tmo_b0,bench_cycles,412423
+avezzano_tmo_b0,bench_latency_cycles,20
+avezzano_tmo_b0,bench_pixels_per_cycle,1
+avezzano_tmo_b0,cell_area_um2,986036
+avezzano_tmo_b0,core_area_um2,3.28013e+06
+avezzano_tmo_b0,die_area_um2,3.36139e+06
+avezzano_tmo_b0,excepted_endpoints,2324
+avezzano_tmo_b0,exceptions,15
+avezzano_tmo_b0,hold_slack_ns,0.046086
+avezzano_tmo_b0,max_delays_ns,47.518
+avezzano_tmo_b0,period_ns,7.518
+avezzano_tmo_b0,power_mw,20.5447
+avezzano_tmo_b0,setup_slack_ns,-0.105188
+avezzano_tmo_b0,synth_cells,103233
+avezzano_tmo_b0,timed_endpoints,29728
+avezzano_tmo_b0,wire_length_um,3.69051e+06

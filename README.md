@@ -40,12 +40,28 @@ c131242, missed setup by 0.0046 ns and one SRAM output's load by 1.3 fF;
 the ECO's weak-driver buffers and SRAM output buffers of 4b8f801 closed
 both.
 
-Revision B0 is **not signed off**. Both variants are laid out on the final A0
-database from its spare cells only; their sign-offs are recorded in
-`runs/b0_trials.rst`.
+Revision B0 is **not signed off**. Both variants are laid out on r27's final
+database from its spare cells only and route with no violation and no
+antenna net. For variant b0 (both changes), the gate-count check passes (29
+and 24 gates against 30, every one a spare, no cell added, removed, moved
+or resized, no clock buffer changed), the XOR of every layer up to Cont
+against A0 finds no difference, and the sign-off passes 29 checks, among
+them equivalence against the patched RTL, the frozen base, electrical, the
+clock checks, DRC, LVS and IR drop. It misses setup by 0.105 ns on the
+late-set flag's clear path, and variant b0_flag misses the same path by
+0.212 ns, because making the set path one mux shorter put a third mux on
+the clear path (`runs/b0_trials.rst`, which gives the next fix, not run).
+Both B0 layouts ran at four threads, where `make signoff` lays them out at
+the flow's eight, and no B0 hand-off views are committed or listed as
+`[[rebuilt]]`. `make signoff` as a whole, A0 and B0 in one command, has not
+run on the final commit: A0 ran as `make signoff-a0` (r27), and each B0
+variant as `make signoff-b0-variant` on r27's database.
 
-Release 1.0 is declared on the commit that holds this README: A0 is signed
-off as above, B0 is not, and the README's figures are those of run r27.
+Release 1.0 is declared on the commit that holds this README for revision
+A0 only, signed off with the release bars as above, with the figures of run
+r27. Revision B0 is not part of it: its two sign-offs fail on setup as
+given, and its release runs (`--release`, which needs their recorded
+figures and views) have not been made.
 
 RTL freeze: commit 8805ccc ("Clock the pixel units' stage and capture gates
 from clk_core"). The outline that it fixes at 53% utilization and about 1.6:1
