@@ -22,7 +22,7 @@ each SRAM pin near its slew or load limit, on extractions scaled to each
 corner, then a second sizing pass on the rerouted database), the hand-off
 views (`make handoff`), the sign-off command in both modes, the project's
 own scripts, and then revision B0 in both variants (`make signoff-b0`). On
-the final database the sign-off passes 30 checks, among them setup
+the final database the sign-off passes 31 checks, among them setup
 (+0.090 ns) and hold (+0.046 ns) in both modes at every corner, the clock
 checks, slew and capacitance, DRC, LVS, IR drop, equivalence, the netlist
 simulations, the committed hand-off views (`rebuilt`, 6 of 6) and the
@@ -127,7 +127,7 @@ unconstrained endpoints, unmatched constraints, illegal macros and
 unconnected supplies, the sign-off's early check on the placed database, the
 floorplan check and the spare-cell check. Each of the project's own checks is
 also run once on a bad input that it must fail. `.ci/run` installs what it
-needs and calls it. A clean run takes about 19 minutes.
+needs and calls it. A clean run took 14.5 minutes (commit 72316bc).
 
 Further checks of the project: `python3 model/check_model.py` (model arithmetic),
 `python3 model/gen_cases.py --check` (cases match the generator),
@@ -147,7 +147,9 @@ fast timing models, netlists, SPEF at three corners, the SDC of each mode,
 the ECO script and the pin table of the final database into
 `build/handoff/`, and `make handoff-views` copies the reviewable ones into
 `views/`. `make signoff SIGNOFF_ARGS=--record` writes the run's figures to
-`runs/signoff.csv`.
+`runs/signoff.csv`; a release run, `SIGNOFF_ARGS=--release`, compares its
+figures with that file and cannot record in the same run, so the views and
+the record come from an earlier run of the same database.
 
 Revision B0 is built by `make b0-rtl`, `make b0-synth` and
 `make b0-layout B0_VARIANT=b0` (or `b0_flag`), from the patches in `eco/`,
