@@ -108,7 +108,16 @@ checks passed where they ran: 29 and 24 gates, every one a spare, no cell
 added, removed, moved or resized and no clock buffer changed; no
 difference on any layer up to Cont against A0 (10 of 10); the spare check
 in its B0 mode (53 used spares, every other spare inert, increment enable
-2.232 ns); clock insertion 2.691 ns and skew 0.533 ns.
+2.232 ns); clock insertion 2.691 ns and skew 0.533 ns; the placed-database
+check; scan through all eight chains; TopMetal2. The idle-power bench
+failed on b0's netlist: in its full-load window a ring read of register
+0x0008 answered 0x8127 where the case expects 0x8007, and the simulation
+stopped (``build/power_b0/6_final/full.log``). That bench is a functional
+simulation of the layout's netlist (a unit delay on each flip-flop output),
+so this is a functional difference from the case on that netlist, while the
+sign-off's bench and gate-level simulations of the same variant pass. Its
+cause was not analysed; it is an open B0 miss. The own checks of b0_flag had not ended when these
+records were written, and are not read here.
 
 The next fix, not run: take the OR from the flag's own output, which is
 early, so that the clear passes two muxes as the set passes one:

@@ -47,7 +47,10 @@ and 24 gates against 30, every one a spare, no cell added, removed, moved
 or resized, no clock buffer changed), the XOR of every layer up to Cont
 against A0 finds no difference, and the sign-off passes 29 checks, among
 them equivalence against the patched RTL, the frozen base, electrical, the
-clock checks, DRC, LVS and IR drop. It misses setup by 0.105 ns on the
+clock checks, DRC, LVS and IR drop, and the own scan, clock, spare,
+placed-database and TopMetal2 checks pass; the own idle-power bench failed
+on it (one ring read answered 0x8127 for 0x8007, not analysed). It misses
+setup by 0.105 ns on the
 late-set flag's clear path, and variant b0_flag misses the same path by
 0.212 ns, because making the set path one mux shorter put a third mux on
 the clear path (`runs/b0_trials.rst`, which gives the next fix, not run).
