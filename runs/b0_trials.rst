@@ -94,7 +94,8 @@ once the next fix was known.
   a NOR2 of the inverted flag and ``late_clear_n``): both variants routed
   with 0 violations and no antenna net on the first pass.
 
-The sign-off of variant b0 on 6865034 (``b0_signoff.txt``) passed 29
+The sign-off of variant b0 on 6865034 (``b0_signoff.txt``; b0_flag in
+``b0_flag_signoff.txt``) passed 29
 checks: equivalence against the patched RTL, the frozen base (placement,
 base layers, clock tree, pins, pin order, outline), electrical, the clock
 checks, DRC, LVS, IR drop, the bench, coverage, mutants and the netlist
