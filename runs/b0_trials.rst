@@ -95,8 +95,7 @@ once the next fix was known.
   with 0 violations and no antenna net on the first pass.
 
 The sign-off of variant b0 on 6865034 (``b0_signoff.txt``; b0_flag in
-``b0_flag_signoff.txt``) passed 29
-checks: equivalence against the patched RTL, the frozen base (placement,
+``b0_flag_signoff.txt``) passed 29 checks: equivalence against the patched RTL, the frozen base (placement,
 base layers, clock tree, pins, pin order, outline), electrical, the clock
 checks, DRC, LVS, IR drop, the bench, coverage, mutants and the netlist
 simulations. It failed setup by 0.105 ns at the flag's flip-flop, now on
