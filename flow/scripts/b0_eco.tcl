@@ -599,27 +599,54 @@ if {2 in $changes} {
   set execute [take $grid mux2_1 [location [register "u_config_regs.access_state\[0\]"]]]
   link 2 $execute S [register_output "u_config_regs.access_state\[1\]"]
   link 2 $execute A0 [register_output "u_config_regs.access_state\[0\]"]
-  set status_read [take late_set nand2_1 [location $rdata]]
-  link 2 $status_read A [drive 2 $execute u_config_regs.access_execute]
-  link 2 $status_read B $select
-  set clear [take late_set nor2_1 [location $rdata]]
-  link 2 $clear A [drive 2 $status_read u_config_regs.status_read_n]
-  link 2 $clear B [register_output u_config_regs.tbl_we]
-  set late_clear [drive 2 $clear u_config_regs.late_clear]
+  set access_execute [drive 2 $execute u_config_regs.access_execute]
 
-  # The clear crosses to the flag from an inverter beside the NOR2,
-  # whose own rising edge is too slow for the wire.
-  set repeater [take "late_set|$grid" inv_1 [location $clear]]
-  link 2 $repeater A $late_clear
-  set late_clear_n [drive 2 $repeater u_config_regs.late_clear_n]
+  # The select arrives 6.57 ns into the cycle (slow corner), so the
+  # register terms are merged ahead of it: a read in EXECUTE is EXECUTE
+  # with the command not a write, from a mux whose A1 stays tied low.
+  set reading [take $grid mux2_1 [location $execute]]
+  link 2 $reading S [register_output u_config_regs.tbl_we]
+  link 2 $reading A0 $access_execute
+  set execute_read [drive 2 $reading u_config_regs.execute_read]
+
+  # The select is tapped at its sink nearest the flag. Tapped beside the
+  # read-data register, 190 um east of its wire, it took 37 fF more and
+  # reached the NAND2 0.37 ns later, and the clear then ran back west
+  # over that length (variant b0, r27 database: setup -0.105 ns). The
+  # NAND2's output stays short: one inverter beside it drives the wire
+  # toward the flag and another the wire toward the read gate.
+  set tap_point {}
+  set tap_distance Inf
+  foreach iterm [$select getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set d [distance [location [$iterm getInst]] [location $flag]]
+    if {$d < $tap_distance} {
+      set tap_distance $d
+      set tap_point [location [$iterm getInst]]
+    }
+  }
+  set status_read [take $grid nand2_1 $tap_point]
+  link 2 $status_read A $execute_read
+  link 2 $status_read B $select
+  set late_clear_n [drive 2 $status_read u_config_regs.late_clear_n]
+  set west [take $grid inv_1 [location $status_read]]
+  link 2 $west A $late_clear_n
+  set late_clear [drive 2 $west u_config_regs.late_clear]
+  set east [take $grid inv_1 [location $status_read]]
+  link 2 $east A $late_clear_n
+  set late_clear_read [drive 2 $east u_config_regs.late_clear_read]
 
   # Late set, then the flag: set wins over clear. The flag's next state
   # is late_held | (set_completing_any & frame_open_next), formed as
   # set_completing_any ? (late_held | frame_open_next) : late_held, so
   # that the set, which arrives last, passes one mux instead of two: with
   # two, the set path missed setup by 0.048 and 0.149 ns in the two
-  # variants on the final A0 database. The OR takes a mux whose A1 is
-  # held high by the nearest tie-high cell.
+  # variants on the final A0 database. The clear passes two muxes as
+  # well: late_held | frame_open_next is formed as late_clear ?
+  # frame_open_next : (status_late_set | frame_open_next), whose OR
+  # takes the flag's own early output. With late_held ahead of that OR,
+  # the clear passed three muxes and missed setup by 0.105 and 0.212 ns.
+  # Each OR is a mux whose A1 is held high by the nearest tie-high cell.
   set tie_high_cell NULL
   set tie_high_distance Inf
   foreach inst [$block getInsts] {
@@ -635,16 +662,22 @@ if {2 in $changes} {
   }
   set flag_high [[output_of $tie_high_cell] getNet]
 
-  set either [take $grid mux2_1 [location $flag]]
+  set status_or_open [take $grid mux2_1 [location $flag]]
   set keep [take $grid mux2_1 [location $flag]]
+  set either [take $grid mux2_1 [location $flag]]
   set next [take $grid mux2_1 [location $flag]]
   set status_late_set [drive 2 $flag u_config_regs.status_late_set]
-  link 2 $keep S [relay 2 $late_clear_n [location $keep] u_config_regs.late_clear_n]
-  link 2 $keep A1 $status_late_set
+  set clear_near [relay 2 $late_clear [location $keep] u_config_regs.late_clear]
+  link 2 $status_or_open S $status_late_set
+  link 2 $status_or_open A0 $frame_open_next
+  link 2 $status_or_open A1 $flag_high
+  set flag_or_open [drive 2 $status_or_open u_config_regs.late_flag_or_open]
+  link 2 $keep S $clear_near
+  link 2 $keep A0 $status_late_set
   set late_held [drive 2 $keep u_config_regs.late_held]
-  link 2 $either S $late_held
-  link 2 $either A0 $frame_open_next
-  link 2 $either A1 $flag_high
+  link 2 $either S $clear_near
+  link 2 $either A1 $frame_open_next
+  link 2 $either A0 $flag_or_open
   set held_or_open [drive 2 $either u_config_regs.late_held_or_open]
   link 2 $next S [relay 2 $completing_any [location $next] u_config_regs.set_completing_any]
   link 2 $next A0 $late_held
@@ -657,13 +690,12 @@ if {2 in $changes} {
   #
   # The flag's 850 um crossing to the read gate, cut in three, still broke
   # the antenna rule at the far relay on the final A0 database
-  # (status_late_set_relay_2), so it is cut in four by three relays, and
-  # the read gate, which then takes the flag inverted, is a NOR2 of it
-  # and late_clear_n.
-  set read [take "late_set|$grid" nor2_1 [location $rdata]]
+  # (status_late_set_relay_2), so it is cut in five by four relays, which
+  # keeps the polarity, and the read gate is an AND2 of it and the clear.
+  set read [take late_set and2_1 [location $rdata]]
   set merge [take late_set or2_1 [location $rdata]]
-  link 2 $read A [relay 2 $status_late_set [location $read] u_config_regs.status_late_set 500 3]
-  link 2 $read B $late_clear_n
+  link 2 $read A [relay 2 $status_late_set [location $read] u_config_regs.status_late_set 500 4]
+  link 2 $read B $late_clear_read
   link 2 $merge A [[$rdata findITerm D] getNet]
   link 2 $merge B [drive 2 $read u_config_regs.late_read]
   link 2 $rdata D [drive 2 $merge u_config_regs.read_word_15]
