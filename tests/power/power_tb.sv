@@ -439,12 +439,30 @@ module power_tb;
     end
   end
 
+  // A neighbour sends the set for frame f once its own build after frame
+  // f - 1 is done, which is taken as the end of this tile's input
+  // hold-off after the frame's last pixel, as in the top-level testbench
+  // of revision B0. A set that completes during the build would be late,
+  // and set the late-set flag of revision B0.
+  int builds_done   = 0;
+  bit build_pending = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (vin_tvalid && vin_tready === 1'b1 && source_index == frame_final[pixel_frame[source_index]]) begin
+      build_pending <= 1'b1;
+    end else if (build_pending && vin_tready === 1'b1) begin
+      builds_done   <= builds_done + 1;
+      build_pending <= 1'b0;
+    end
+  end
+
   always @(negedge clk_core) begin
     for (int side = 0; side < 2; side++) begin
       if (rx_took[side]) rx_taken[side]++;
       if (rx_took[side] || !rx_valid[side]) begin
         rx_valid[side] = setup_done && rx_taken[side] < rx_count[side] &&
-                         rx_mem[side][rx_taken[side]][39:32] <= frames_ended;
+                         rx_mem[side][rx_taken[side]][39:32] <= frames_ended &&
+                         rx_mem[side][rx_taken[side]][39:32] <= builds_done;
         if (rx_valid[side]) rx_data[side] = rx_mem[side][rx_taken[side]][31:0];
       end
     end
