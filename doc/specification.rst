@@ -698,7 +698,7 @@ its pixel during a stall. If that clock cannot be used, a sixteenth mux holds
 the bit instead and the change takes 19 cells. The flip-flops of change 2 run
 on leaves that are never gated, because a set can complete while the register
 bank's gate is closed. Its dedicated group lies beside the status read path
-and provides the clear and read-data gates.
+and provides the read-data gates.
 
 9.4 B0 sources and tests
 ------------------------
@@ -745,7 +745,7 @@ Change            Synthesized                                   Cells  Spare cel
 ================  ============================================  =====  ===========  =====
 1 Overlay skip    ``count_skip`` flip-flop, 28 gates of the     31     29           30
                   select, 2 gates at the increment enable
-2 Late-set flag   ``status_late_set`` and ``frame_open``        8      24           30
+2 Late-set flag   ``status_late_set`` and ``frame_open``        8      27           30
                   flip-flops, 4 gates of the set and clear, an
                   A21O for the frame state, 1 gate at
                   read-data bit 15
@@ -800,25 +800,29 @@ Cells  Kind      Inputs                                              Output     
 1      mux2      S and A1 ``frame_held``, A0 frame start             ``frame_open_next``      The frame-start branch
 1      sdfrbpq   D ``frame_open_next``, free leaf, core reset        ``frame_open``           Nearest free leaf to the frame
                                                                                               start
-1      mux2      S ``late_held``, A0 ``frame_open_next``, A1 high    ``late_held_or_open``    The flag
-                 (nearest tie-high cell)
 1      mux2      S ``access_state[1]``, A0 ``access_state[0]``, A1   ``access_execute``       ``access_state``
                  low
-1      nand2     ``access_execute``, STATUS select                   ``status_read_n``        Read-data bit 15
-1      nor2      ``status_read_n``, ``tbl_we``                       ``late_clear``           Read-data bit 15
-1      inv       ``late_clear``                                      ``late_clear_n``         The NOR2 of ``late_clear``
-1      mux2      S ``late_clear_n`` (relayed), A0 low, A1            ``late_held``            The flag
-                 ``status_late_set``
+1      mux2      S ``tbl_we``, A0 ``access_execute``, A1 low         ``execute_read``         ``access_execute``
+1      nand2     ``execute_read``, STATUS select                     ``late_clear_n``         The select's sink nearest the
+                                                                                              flag
+2      inv       ``late_clear_n``                                    ``late_clear``,          The NAND2
+                                                                     ``late_clear_read``
+1      mux2      S ``status_late_set``, A0 ``frame_open_next``, A1   ``late_flag_or_open``    The flag
+                 high (nearest tie-high cell)
+1      mux2      S ``late_clear`` (relayed), A0                      ``late_held``            The flag
+                 ``status_late_set``, A1 low
+1      mux2      S ``late_clear`` (relayed), A0                      ``late_held_or_open``    The flag
+                 ``late_flag_or_open``, A1 ``frame_open_next``
 1      mux2      S ``set_completing_any`` (relayed), A0              ``late_next``            The flag
                  ``late_held``, A1 ``late_held_or_open``
 1      sdfrbpq   D ``late_next``, free leaf, core reset              ``status_late_set``      Latest-clocked free leaf near
                                                                                               the frame start
-1      nor2      ``status_late_set`` inverted by three relays,       ``late_read``            Read-data bit 15
-                 ``late_clear_n``
+1      and2      ``status_late_set`` through four relays,            ``late_read``            Read-data bit 15
+                 ``late_clear_read``
 1      or2       A0's D input of ``acc_rdata[15]``, ``late_read``    ``read_word_15``         Read-data bit 15
-7      inv       Relays of ``set_completing_any`` and                ``*_relay_1`` to         A third and two thirds of the
-                 ``late_clear_n`` (two each), ``status_late_set``    ``*_relay_3``            way; quarters for three
-                 (three)
+8      inv       Relays of ``set_completing_any`` and                ``*_relay_1`` to         A third and two thirds of the
+                 ``late_clear`` (two each), ``status_late_set``      ``*_relay_4``            way; fifths for four
+                 (four)
 =====  ========  ==================================================  =======================  ==============================
 
 Free-running spare flip-flops lie only in the west half of the core, so
@@ -830,11 +834,19 @@ the flag's set path missed setup by 0.148 ns from a flip-flop clocked
 ``late_held | (set_completing_any & frame_open_next)``, is formed as
 ``set_completing_any ? (late_held | frame_open_next) : late_held``, so that
 the set, which arrives last, passes one mux: through two, it missed setup
-by 0.048 ns (b0) and 0.149 ns (b0_flag) on the final A0 database. The flag's
-850 um crossing to the read gate, cut in three, still broke the antenna
-rule at its last segment there, so it is cut in four by three relays, and
-the read gate, which then takes the flag inverted, is a NOR2 of it and
-``late_clear_n``. A set can complete late in the cycle, and so can
+by 0.048 ns (b0) and 0.149 ns (b0_flag) on the final A0 database. The
+clear passes two muxes as well: ``late_held | frame_open_next`` is formed as
+``late_clear ? frame_open_next : (status_late_set | frame_open_next)``, whose
+OR takes the flag's own output, which is early. The STATUS select arrives
+late in the cycle, so the register terms of the clear (EXECUTE, not a write)
+are merged ahead of it, and the NAND2 of the two lies at the select's sink
+nearest the flag: tapped beside the read-data register, 190 um off the
+select's wire, the select took 37 fF more, and the clear, through three
+muxes, missed setup by 0.105 ns (b0) and 0.212 ns (b0_flag). The flag's
+850 um crossing to the read gate, cut in three, broke the antenna rule at
+its last segment there, so it is cut in five by four relays, and the read
+gate is an AND2 of it and ``late_clear_read``. A set can complete late in
+the cycle, and so can
 the frame start, so both reach the flag through one long wire each within
 the cycle. Routing must end with no violation and no antenna. A diode would
 be an added cell, so an antenna is mended only with jumpers, and then by

@@ -38,13 +38,17 @@ B0_OWN_CHECKS    = check-eco-gates check-base-layers check-spares-b0 check-clock
 
 .PHONY: signoff-b0 signoff-b0-variant
 
+# The two variants run side by side, each with its own flow variant,
+# hand-off, sign-off and check folders, and each target's output is
+# printed once it ends.
 signoff-b0:
 	status=0; \
 	$(MAKE) b0-synth || status=1; \
-	for variant in $(B0_VARIANTS); do \
-	  $(MAKE) signoff-b0-variant B0_VARIANT=$$variant || status=1; \
-	done; \
+	$(MAKE) -j 2 -k --output-sync=target $(addprefix signoff-b0-,$(B0_VARIANTS)) || status=1; \
 	exit $$status
+
+signoff-b0-%:
+	$(MAKE) signoff-b0-variant B0_VARIANT=$*
 
 # One variant on the netlists of b0-synth, so that the two can also run
 # side by side

@@ -692,10 +692,13 @@ if {2 in $changes} {
   # the antenna rule at the far relay on the final A0 database
   # (status_late_set_relay_2), so it is cut in five by four relays, which
   # keeps the polarity, and the read gate is an AND2 of it and the clear.
+  # The clear's own 290 um wire to that gate broke the antenna rule there
+  # after two routings (variant b0, r27 database), so beyond 200 um it is
+  # relayed as well.
   set read [take late_set and2_1 [location $rdata]]
   set merge [take late_set or2_1 [location $rdata]]
   link 2 $read A [relay 2 $status_late_set [location $read] u_config_regs.status_late_set 500 4]
-  link 2 $read B $late_clear_read
+  link 2 $read B [relay 2 $late_clear_read [location $read] u_config_regs.late_clear_read 200]
   link 2 $merge A [[$rdata findITerm D] getNet]
   link 2 $merge B [drive 2 $read u_config_regs.late_read]
   link 2 $rdata D [drive 2 $merge u_config_regs.read_word_15]
