@@ -296,7 +296,12 @@ proc drive {change inst name} {
 # database). Such a wire is cut in three by two spare inverters at a
 # third and two thirds of the way to its loads, which keeps the
 # polarity and leaves about 280 um for each gate to drive.
-proc relay {change net point name {limit 500} {count 2}} {
+#
+# With a reach, the last relay is taken nearest the point that far from
+# the loads on the way, rather than at its even share: spare groups lie
+# about 150 um apart, and a last relay a group short of its share left
+# 290 um to a single gate, which broke the antenna rule there.
+proc relay {change net point name {limit 500} {count 2} {reach 0}} {
   set start [location [[driver_of $net] getInst]]
   set length [expr {abs([lindex $point 0] - [lindex $start 0]) + abs([lindex $point 1] - [lindex $start 1])}]
   if {$length <= [ord::microns_to_dbu $limit]} {
@@ -305,6 +310,11 @@ proc relay {change net point name {limit 500} {count 2}} {
   for {set step 1} {$step <= $count} {incr step} {
     set at [list [expr {[lindex $start 0] + ([lindex $point 0] - [lindex $start 0]) * $step / ($count + 1)}] \
                  [expr {[lindex $start 1] + ([lindex $point 1] - [lindex $start 1]) * $step / ($count + 1)}]]
+    if {$step == $count && $reach > 0 && $length / ($count + 1) > [ord::microns_to_dbu $reach]} {
+      set share [expr {1.0 - double([ord::microns_to_dbu $reach]) / $length}]
+      set at [list [expr {[lindex $start 0] + round(([lindex $point 0] - [lindex $start 0]) * $share)}] \
+                   [expr {[lindex $start 1] + round(([lindex $point 1] - [lindex $start 1]) * $share)}]]
+    }
     set inverter [take $::grid inv_1 $at]
     link $change $inverter A $net
     set net [drive $change $inverter ${name}_relay_$step]
@@ -694,10 +704,12 @@ if {2 in $changes} {
   # keeps the polarity, and the read gate is an AND2 of it and the clear.
   # The clear's own 290 um wire to that gate broke the antenna rule there
   # after two routings (variant b0, r27 database), so beyond 200 um it is
-  # relayed as well.
+  # relayed as well. The flag's last relay was once taken a group short
+  # of its share, 290 um from the gate, with the same result (b0_flag),
+  # so it is taken within reach of 100 um of it.
   set read [take late_set and2_1 [location $rdata]]
   set merge [take late_set or2_1 [location $rdata]]
-  link 2 $read A [relay 2 $status_late_set [location $read] u_config_regs.status_late_set 500 4]
+  link 2 $read A [relay 2 $status_late_set [location $read] u_config_regs.status_late_set 500 4 100]
   link 2 $read B [relay 2 $late_clear_read [location $read] u_config_regs.late_clear_read 200]
   link 2 $merge A [[$rdata findITerm D] getNet]
   link 2 $merge B [drive 2 $read u_config_regs.late_read]
