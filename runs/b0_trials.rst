@@ -125,3 +125,28 @@ early, so that the clear passes two muxes as the set passes one:
 frame_open_next``, with ``status_late_set | frame_open_next`` from one more
 spare mux (S the flag, A1 high). One mux is about 0.29 ns on this path,
 against misses of 0.105 and 0.212 ns.
+
+Clear path through two muxes
+============================
+
+393a471 tapped the STATUS select at its sink nearest the flag, with the
+register terms of the clear (EXECUTE, not a write) merged ahead of it in a
+second mux, so that a NAND2 there and an inverter beside it drive the clear
+toward the flag, and formed ``late_held | frame_open_next`` from the flag's
+own output, so that the clear passes two muxes. Each variant ran ``make
+signoff-b0-variant`` on r27's database at the flow's eight threads, side by
+side.
+
+- 393a471: b0_flag routed clean, and its sign-off timing met setup at the
+  flag, clear path +0.103 ns and set path +0.128 ns (slow corner); the run
+  was stopped once b0's result was known. b0 kept one antenna net after
+  its second routing, ``late_clear_read``, 290 um from its inverter to the
+  read AND2.
+- ba65575 (that wire relayed beyond 200 um; change 2 takes 29 spare
+  gates): b0 routed with 0 violations and no antenna net. b0_flag kept one
+  antenna net, ``status_late_set_relay_4``, whose relay had been taken a
+  spare group short of its share, 290 um from the read AND2.
+- 4ccba2b (the flag's last relay taken within 100 um of the read gate):
+  the script, run without routing on r27's database, takes exactly the
+  same cells as ba65575 for b0, so b0's layout of ba65575 stands; b0_flag
+  routed with 0 violations and no antenna net.

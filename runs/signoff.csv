@@ -23,11 +23,11 @@ avezzano_tmo_b0,core_area_um2,3.28013e+06
 avezzano_tmo_b0,die_area_um2,3.36139e+06
 avezzano_tmo_b0,excepted_endpoints,2324
 avezzano_tmo_b0,exceptions,15
-avezzano_tmo_b0,hold_slack_ns,0.046086
+avezzano_tmo_b0,hold_slack_ns,0.046085
 avezzano_tmo_b0,max_delays_ns,47.518
 avezzano_tmo_b0,period_ns,7.518
 avezzano_tmo_b0,power_mw,20.5447
-avezzano_tmo_b0,setup_slack_ns,-0.105188
+avezzano_tmo_b0,setup_slack_ns,0.090176
 avezzano_tmo_b0,synth_cells,103233
 avezzano_tmo_b0,timed_endpoints,29728
 avezzano_tmo_b0,wire_length_um,3.69051e+06
@@ -39,11 +39,11 @@ avezzano_tmo_b0_flag,core_area_um2,3.28013e+06
 avezzano_tmo_b0_flag,die_area_um2,3.36139e+06
 avezzano_tmo_b0_flag,excepted_endpoints,2324
 avezzano_tmo_b0_flag,exceptions,15
-avezzano_tmo_b0_flag,hold_slack_ns,0.046088
+avezzano_tmo_b0_flag,hold_slack_ns,0.046086
 avezzano_tmo_b0_flag,max_delays_ns,47.518
 avezzano_tmo_b0_flag,period_ns,7.518
 avezzano_tmo_b0_flag,power_mw,20.5421
-avezzano_tmo_b0_flag,setup_slack_ns,-0.212093
+avezzano_tmo_b0_flag,setup_slack_ns,0.090232
 avezzano_tmo_b0_flag,synth_cells,102966
 avezzano_tmo_b0_flag,timed_endpoints,29726
 avezzano_tmo_b0_flag,wire_length_um,3.68262e+06

@@ -130,3 +130,25 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops replace the registers at the floorplan and the chains are stitched after placement"
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# The committed views against those that make handoff built from the
+# variant's final database
+[[rebuilt]]
+committed = "views/avezzano_tmo-b0_flag/*.lef"
+built     = "build/handoff/avezzano_tmo-b0_flag/*.lef"
+
+[[rebuilt]]
+committed = "views/avezzano_tmo-b0_flag/*.lib"
+built     = "build/handoff/avezzano_tmo-b0_flag/*.lib"
+
+[[rebuilt]]
+committed = "views/avezzano_tmo-b0_flag/*.sdc"
+built     = "build/handoff/avezzano_tmo-b0_flag/*.sdc"
+
+[[rebuilt]]
+committed = "views/avezzano_tmo-b0_flag/*.csv"
+built     = "build/handoff/avezzano_tmo-b0_flag/*.csv"
