@@ -2,7 +2,7 @@
 # layout_png.tcl    Small picture of a placed or routed layout
 # ----------------------------------------------------------------
 
-# Usage: LAYOUT_ODB=FILE LAYOUT_PNG=FILE openroad -no_init -exit layout_png.tcl
+# Usage: LAYOUT_ODB=FILE LAYOUT_PNG=FILE [LAYOUT_SPARES=1] openroad -no_init -exit layout_png.tcl
 # Standard cells are shaded by their density, macros are drawn dark.
 
 read_db $::env(LAYOUT_ODB)
@@ -43,10 +43,65 @@ foreach box $macro_boxes {
   }
 }
 
+# ----------------------------------------------------------------
+# Used spare cells
+# ----------------------------------------------------------------
+
+# With LAYOUT_SPARES=1, each spare cell whose output has a load, as in a
+# metal-only revision, is drawn red with a straight line to each load.
+# The spare groups' own tie cells are left out.
+set marks [dict create]
+proc pixel_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {int((([$box xMin] + [$box xMax]) / 2 - [$::die xMin]) * $::scale)}] \
+               [expr {int(([$::die yMax] - ([$box yMin] + [$box yMax]) / 2) * $::scale)}]]
+}
+proc mark {x y} {
+  if {$x > 0 && $y > 0 && $x < $::width - 1 && $y < $::height - 1} {
+    dict set ::marks [expr {$y * $::width + $x}] 1
+  }
+}
+set used 0
+if {[info exists ::env(LAYOUT_SPARES)] && $::env(LAYOUT_SPARES) eq "1"} {
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [$load getInst]
+        }
+      }
+    }
+    if {![llength $loads]} continue
+    incr used
+    lassign [pixel_of $inst] x0 y0
+    for {set dy -2} {$dy <= 2} {incr dy} {
+      for {set dx -2} {$dx <= 2} {incr dx} {
+        mark [expr {$x0 + $dx}] [expr {$y0 + $dy}]
+      }
+    }
+    foreach load $loads {
+      lassign [pixel_of $load] x1 y1
+      set steps [expr {max(abs($x1 - $x0), abs($y1 - $y0), 1)}]
+      for {set i 0} {$i <= $steps} {incr i} {
+        mark [expr {$x0 + round(($x1 - $x0) * $i / double($steps))}] \
+             [expr {$y0 + round(($y1 - $y0) * $i / double($steps))}]
+      }
+    }
+  }
+  puts "Used spare cells drawn: $used"
+}
+
 set pixels {}
 for {set y 0} {$y < $height} {incr y} {
   append pixels [binary format c 0]
   for {set x 0} {$x < $width} {incr x} {
+    if {[dict exists $marks [expr {$y * $width + $x}]]} {
+      append pixels [binary format c3 {-36 30 30}]
+      continue
+    }
     set value [lindex $cover [expr {$y * $width + $x}]]
     if {$value >= 0} {
       set value [lindex $cover [expr {($y / $bin * $bin) * $width + $x / $bin * $bin}]]
