@@ -14,14 +14,18 @@ B0_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/avezzano_tmo/$(B0_VARIANT)
 .PHONY: b0-layout
 
 # A0's signed database is copied afresh, so the stage never builds on
-# an earlier B0 result.
+# an earlier B0 result. The report, which writes the DEF, and the GDS
+# merge, which reads it, run as two calls: under the side-by-side
+# variants of signoff-b0 one call with both goals ran them at once, and
+# the merge found no DEF (run r28).
 b0-layout:
 	@test -n "$(B0_CHANGES_$(B0_VARIANT))" || { echo "B0_VARIANT must be b0 or b0_flag"; exit 1; }
 	mkdir -p $(B0_RESULTS)
 	cp $(A0_RESULTS)/6_final.odb $(A0_RESULTS)/6_final.sdc $(B0_RESULTS)/
 	$(ORFS) FLOW_VARIANT=$(B0_VARIANT) B0_CHANGES="$(B0_CHANGES_$(B0_VARIANT))" \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_eco.tcl RUN_LOG_NAME_STEM=6_0_b0
-	$(ORFS) FLOW_VARIANT=$(B0_VARIANT) do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(B0_VARIANT) do-6_report
+	$(ORFS) FLOW_VARIANT=$(B0_VARIANT) do-gds
 
 # ----------------------------------------------------------------
 # Sign-off of both variants
