@@ -48,7 +48,8 @@ derate. The SRAM views of the fast corner are at -55 C, the nearest that the
 kit provides.
 
 The committed views are those of the final database of run r27, whose
-sign-off rebuilt them and found them equal.
+sign-off rebuilt them and found them equal, as did that of run r28, whose
+final database is the same byte for byte.
 
 2 Pin Order
 ===========
@@ -253,13 +254,25 @@ below.
 =================  ============================================================  ==============================
 Change             Effect                                                        Status
 =================  ============================================================  ==============================
-1 Overlay skip     The zone statistics leave out the pixels of windows whose     Awaits the integrator's
-                   metadata entry has the overlay bit (bit 2) set                approval
-2 Late-set flag    STATUS bit 15 becomes a sticky flag, readable over the ring,  Planned for B0
+1 Overlay skip     The zone statistics leave out the pixels of windows whose     In variant ``b0``; awaits the
+                   metadata entry has the overlay bit (bit 2) set                integrator's approval
+2 Late-set flag    STATUS bit 15 becomes a sticky flag, readable over the ring,  In both variants
                    set when a neighbour's edge curves arrive after the next
                    frame has started
 =================  ============================================================  ==============================
 
 In A0 the overlay bit is stored and readable without effect (Avezzano-TMO
 Block Specification, section 3.6). Change 1 is made only once the integrator
-has approved it.
+has approved it, so B0 is built in two variants: ``b0`` with both changes
+and ``b0_flag`` with change 2 alone, which ships if the approval does not
+come. Each variant's reviewable views are committed under
+``views/avezzano_tmo-b0/`` and ``views/avezzano_tmo-b0_flag/``, and its
+sign-off compares them with each rebuild.
+
+The pin table and the abstract of both variants equal A0's. The clock tree
+is A0's: the sign-off's frozen check compares it with A0's database, and the
+block's clock check reads the same insertion delay (2.691 ns) and skew
+(0.533 ns) on ``clk_core`` at the slow corner (run r28). The timing models
+differ from A0's by at most 18 ps at the slow corner and 5 ps at the fast
+corner, from the changed routing's parasitics, so a chip timed with A0's
+models is re-timed with those of the variant that it takes.

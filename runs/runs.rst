@@ -42,6 +42,8 @@ r24    ECO, sign-off    +0.049 [3]  0 [3]       +0.043     n/a              0   
 r25    ECO, sign-off    +0.008 [3]  0 [3]       +0.043     n/a              0      985,718 um2 cells
 r26    GDS, sign-off    -0.005 [3]  -0.005 [3]  +0.038     0                0      985,680 um2 cells
 r27    GDS, sign-off    +0.090 [3]  0 [3]       +0.046     0                0      986,036 um2 cells
+r28    GDS, sign-off    +0.090 [3]  0 [3]       +0.046     0                0      986,036 um2 cells
+r29    B0, sign-off     +0.090 [3]  0 [3]       +0.046     0                0      986,036 um2 cells
 =====  ===============  ==========  ==========  =========  ===============  =====  ==========================
 
 [1] summed over the 20 worst endpoints of each path group only.
@@ -71,4 +73,6 @@ Records: ``r01_hist_bins.rst``, ``r02_first_place.rst``,
 ``r24_eco_second_pass.rst`` (with ``r24_signoff.txt``),
 ``r25_sram_input_buffers.rst`` (with ``r25_signoff.txt``),
 ``r26_r27_final.rst`` (with ``r26_signoff.txt`` and ``r27_signoff.txt``),
-``b0_trials.rst`` (revision B0 layouts).
+``b0_trials.rst`` (revision B0 layouts),
+``r28_r29_release.rst`` (with ``r28_signoff.txt``, ``r29_b0_signoff.txt``
+and ``r29_b0_flag_signoff.txt``; release 1.0).

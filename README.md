@@ -12,59 +12,56 @@ with 14 SRAMs, as revision A0 with spare cells, to be respun in metal only as B0
 
 ![Placed and routed layout, run r27](runs/routed.png)
 
-Revision A0 is **signed off**: run r27, `make signoff-a0 SIGNOFF_ARGS=--release`
-on a clean checkout, read SIGNOFF PASS with the release bars, and every own
-script passes at the specification's conditions. `make signoff` carries the
-frozen RTL through synthesis, placement, the clock tree, routing and GDS
-(`make finish`), an ECO on the routed database (`make eco`: clock trim,
-weak-driver sizing and buffering, setup sizing, hold repair, a buffer beside
-each SRAM pin near its slew or load limit, on extractions scaled to each
-corner, then a second sizing pass on the rerouted database), the hand-off
-views (`make handoff`), the sign-off command in both modes, the project's
-own scripts, and then revision B0 in both variants (`make signoff-b0`). On
-the final database the sign-off passes 31 checks, among them setup
-(+0.090 ns) and hold (+0.046 ns) in both modes at every corner, the clock
-checks, slew and capacitance, DRC, LVS, IR drop, equivalence, the netlist
-simulations, the committed hand-off views (`rebuilt`, 6 of 6) and the
-record. `signoff/pending` is empty.
+Release 1.0 is runs r28 and r29 (`runs/r28_r29_release.rst`). r28 is
+`make signoff SIGNOFF_ARGS=--release` on a clean checkout of 6919704,
+which carries the frozen RTL through synthesis,
+placement, the clock tree, routing and GDS (`make finish`), an ECO on the
+routed database (`make eco`: clock trim, weak-driver sizing and buffering,
+setup sizing, hold repair, a buffer beside each SRAM pin near its slew or
+load limit, on extractions scaled to each corner, then a second sizing pass
+on the rerouted database), the hand-off views (`make handoff`), the
+sign-off command in both modes with the release bars, the project's own
+scripts, and then revision B0 in both variants (`make signoff-b0`: the
+metal-only ECO on A0's final database, its views, sign-off and own
+checks). r28's A0 part passed; its B0 part stopped both variants before
+their sign-off, because the side-by-side variants let the flow's report
+and GDS merge run at once (the merge found no DEF). r29 is
+`make signoff-b0 SIGNOFF_ARGS=--release` on r28's checkout fast-forwarded
+to 674b94f, which makes them two calls, on r28's A0 database. A whole
+`make signoff` of the final commit in one command, about 2 h 45 min, has
+not run. Commits after 674b94f change only records and documents.
 
-How r27 ran, exactly: it was cloned at 3521cab and fast-forwarded to
-7ae7b3a while its flow ran, before its hand-off and sign-off steps; those
-commits add the committed views and `runs/signoff.csv`, built and recorded
-from the same final database by a separate run of the same ECO on the
-routed database of run r26, and the B0 script, which `signoff-a0` does not
-run (`runs/r26_r27_final.rst`). The flow repeats exactly at its thread
-count: two runs of the clock stage and two runs of the ECO from the same
-inputs wrote identical databases. Run r26, the whole `make signoff` of
-c131242, missed setup by 0.0046 ns and one SRAM output's load by 1.3 fF;
-the ECO's weak-driver buffers and SRAM output buffers of 4b8f801 closed
-both.
+Revision A0 is **signed off** (r28): SIGNOFF PASS with 30 checks, among
+them setup (+0.090 ns) and hold (+0.046 ns) in both modes at every corner,
+the clock checks, slew and capacitance, DRC, LVS, IR drop, equivalence, the
+netlist simulations, the committed hand-off views (`rebuilt`, 6 of 6) and
+the record, and every own script passes. r28's run had no copy of the
+locked limits beside the checkout, so its `lock` check read N/A; the same
+checkout then ran `signoff run signoff/avezzano_tmo.toml --only lock` with
+them, which passed (2 of 2). The final A0 database equals that of run r27
+byte for byte: the flow repeats exactly at its thread count.
 
-Revision B0 is **not signed off**. Both variants are laid out on r27's final
-database from its spare cells only and route with no violation and no
-antenna net. For variant b0 (both changes), the gate-count check passes (29
-and 24 gates against 30, every one a spare, no cell added, removed, moved
-or resized, no clock buffer changed), the XOR of every layer up to Cont
-against A0 finds no difference, and the sign-off passes 29 checks, among
-them equivalence against the patched RTL, the frozen base, electrical, the
-clock checks, DRC, LVS and IR drop, and the own scan, clock, spare,
-placed-database and TopMetal2 checks pass; the own idle-power bench failed
-on it (one ring read answered 0x8127 for 0x8007, not analysed). It misses
-setup by 0.105 ns on the
-late-set flag's clear path, and variant b0_flag misses the same path by
-0.212 ns, because making the set path one mux shorter put a third mux on
-the clear path (`runs/b0_trials.rst`, which gives the next fix, not run).
-Both B0 layouts ran at four threads, where `make signoff` lays them out at
-the flow's eight, and no B0 hand-off views are committed or listed as
-`[[rebuilt]]`. `make signoff` as a whole, A0 and B0 in one command, has not
-run on the final commit: A0 ran as `make signoff-a0` (r27), and each B0
-variant as `make signoff-b0-variant` on r27's database.
+Revision B0 is **signed off** in both variants (r29): b0 carries both
+changes and b0_flag the late-set flag alone, which ships if change 1 is not
+approved. Each is laid out on A0's final database from its spare cells only,
+routes with 0 violations and no antenna net, and reads SIGNOFF PASS with the
+release bars, 32 checks (`runs/r29_b0_signoff.txt`,
+`runs/r29_b0_flag_signoff.txt`): lock, equivalence against the patched RTL,
+the frozen base (placement, base layers, clock tree, pins, pin order,
+outline), bench, mutants and netlist simulations of the patched testbench,
+setup (+0.090 ns in both, A0's own worst path; the flag's worst path keeps
++0.138 ns in b0 and +0.114 ns in b0_flag, slow corner) and hold (+0.046 ns), electrical, DRC, LVS, IR drop (0.136%), the
+committed views (`rebuilt`, 6 of 6) and the record. The own checks pass on
+both: spare gates 29 and 29 (b0) and 29 (b0_flag) against 30 a change,
+every one a spare, no cell added, removed, moved or resized, no clock
+buffer changed; no difference on any of the 10 layers up to Cont against
+A0; the spare check in its B0 mode (increment enable 2.175 ns in b0); clock
+insertion 2.691 ns and skew 0.533 ns; placed database; scan through all
+eight chains; idle power 14.6%; TopMetal2.
 
-Release 1.0 is declared on the commit that holds this README for revision
-A0 only, signed off with the release bars as above, with the figures of run
-r27. Revision B0 is not part of it: its two sign-offs fail on setup as
-given, and its release runs (`--release`, which needs their recorded
-figures and views) have not been made.
+![B0 variant b0: used spare cells (red) and lines to their loads, run r29](runs/routed_b0.png)
+
+`signoff/pending` is empty.
 
 RTL freeze: commit 8805ccc ("Clock the pixel units' stage and capture gates
 from clk_core"). The outline that it fixes at 53% utilization and about 1.6:1
@@ -81,18 +78,18 @@ and the run that produced each. Runs are described under `runs/`.
 |------------------------------------------|--------------------------------|----------------------------------|----------------|
 | Throughput                               | at least 1.0 pixel per cycle   | 1.0                              | bench workload |
 | Pixel latency                            | constant, at most 22 cycles    | 20, constant                     | bench workload |
-| Setup, every corner and mode             | met after routing              | +0.090 ns (sign-off)             | r27            |
-| Hold, every corner and mode              | met after routing              | +0.046 ns (sign-off)             | r27            |
-| Clock insertion delay, clk_core          | at most 3.0 ns, slow, max RC   | 2.691 ns (0.309 ns margin)       | r27            |
-| Clock skew, clk_core                     | at most 0.6 ns, slow, max RC   | 0.532 ns (0.068 ns margin)       | r27            |
-| Clock port skew, clock-pin slew          | sign-off limits                | 0.357 of 0.5 ns, 96 of 150 ps    | r27            |
-| Slew and capacitance                     | Liberty limits                 | met; worst 0.490 ns, 58.4 fF     | r27            |
-| Idle standard-cell power                 | at most 15% of full load, slow | 14.6% (9.604 of 65.707 mW)       | r27            |
-| Static IR drop                           | at most 3% per rail            | 0.136% (1.63 mV)                 | r27            |
-| DRC, LVS                                 | clean                          | clean                            | r27            |
-| Spare cells                              | 2%, five kinds, 150 um         | 2.82%, five kinds, 116.4 um      | r27            |
-| Histogram increment enable               | at least 1 ns setup slack      | 2.619 ns (1.619 ns margin)       | r27            |
-| Scan chains                              | eight, shift through each      | 705 x 6, 700, 114, all shift     | r27            |
+| Setup, every corner and mode             | met after routing              | +0.090 ns (sign-off)             | r28            |
+| Hold, every corner and mode              | met after routing              | +0.046 ns (sign-off)             | r28            |
+| Clock insertion delay, clk_core          | at most 3.0 ns, slow, max RC   | 2.691 ns (0.309 ns margin)       | r28            |
+| Clock skew, clk_core                     | at most 0.6 ns, slow, max RC   | 0.532 ns (0.068 ns margin)       | r28            |
+| Clock port skew, clock-pin slew          | sign-off limits                | 0.357 of 0.5 ns, 96 of 150 ps    | r28            |
+| Slew and capacitance                     | Liberty limits                 | met; worst 0.490 ns, 58.4 fF     | r28            |
+| Idle standard-cell power                 | at most 15% of full load, slow | 14.6% (9.604 of 65.707 mW)       | r28            |
+| Static IR drop                           | at most 3% per rail            | 0.136% (1.63 mV)                 | r28            |
+| DRC, LVS                                 | clean                          | clean                            | r28            |
+| Spare cells                              | 2%, five kinds, 150 um         | 2.82%, five kinds, 116.4 um      | r28            |
+| Histogram increment enable               | at least 1 ns setup slack      | 2.619 ns (1.619 ns margin)       | r28            |
+| Scan chains                              | eight, shift through each      | 705 x 6, 700, 114, all shift     | r28            |
 | Cell count (estimate)                    | about 31,000                   | 49,723 logic cells at 8 bins     | r21 netlist    |
 
 ## Layout of the repository
@@ -130,7 +127,7 @@ unconstrained endpoints, unmatched constraints, illegal macros and
 unconnected supplies, the sign-off's early check on the placed database, the
 floorplan check and the spare-cell check. Each of the project's own checks is
 also run once on a bad input that it must fail. `.ci/run` installs what it
-needs and calls it. A clean run took 14.5 minutes (commit 72316bc).
+needs and calls it. A clean run took 13.9 minutes (commit 6919704, empty HOME).
 
 Further checks of the project: `python3 model/check_model.py` (model arithmetic),
 `python3 model/gen_cases.py --check` (cases match the generator),
@@ -175,8 +172,8 @@ notes, section 2).
 
 Margins remain small: setup +0.090 ns and hold +0.046 ns at sign-off, and
 the ECO's reroute has moved setup by up to 0.2 ns from its own estimate
-(runs r22 to r27). Commits after r27 change only the B0 script, records and
-documents, none of which `signoff-a0` reads.
+(runs r22 to r27). The B0 flag's worst path keeps +0.138 ns (b0) and
++0.114 ns (b0_flag) at the slow corner (r29).
 
 The sign-off limits plan 62,000 cells, twice the specification's estimate of
 31,000. The synthesized netlist holds 49,723 logic cells, and the
