@@ -50,7 +50,8 @@ release bars, 32 checks (`runs/r29_b0_signoff.txt`,
 the frozen base (placement, base layers, clock tree, pins, pin order,
 outline), bench, mutants and netlist simulations of the patched testbench,
 setup (+0.090 ns in both, A0's own worst path; the flag's worst path keeps
-+0.138 ns in b0 and +0.114 ns in b0_flag, slow corner) and hold (+0.046 ns), electrical, DRC, LVS, IR drop (0.136%), the
++0.138 ns in b0 and +0.114 ns in b0_flag, slow corner) and hold
+(+0.046 ns), electrical, DRC, LVS, IR drop (0.136%), the
 committed views (`rebuilt`, 6 of 6) and the record. The own checks pass on
 both: spare gates 29 and 29 (b0) and 29 (b0_flag) against 30 a change,
 every one a spare, no cell added, removed, moved or resized, no clock
