@@ -150,3 +150,7 @@ side.
   the script, run without routing on r27's database, takes exactly the
   same cells as ba65575 for b0, so b0's layout of ba65575 stands; b0_flag
   routed with 0 violations and no antenna net.
+
+The release runs r28 and r29 laid both variants out again from a clean
+checkout and wrote the same routed databases byte for byte; r29 signed
+them off with the release bars (``r28_r29_release.rst``).
