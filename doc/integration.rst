@@ -48,8 +48,8 @@ derate. The SRAM views of the fast corner are at -55 C, the nearest that the
 kit provides.
 
 The committed views are those of the final database of run r27, whose
-sign-off rebuilt them and found them equal, as did that of run r28, whose
-final database is the same byte for byte.
+sign-off rebuilt them and found them equal, as did those of the release runs
+r28 and r30, whose final databases are the same byte for byte.
 
 2 Pin Order
 ===========
@@ -272,7 +272,7 @@ sign-off compares them with each rebuild.
 The pin table and the abstract of both variants equal A0's. The clock tree
 is A0's: the sign-off's frozen check compares it with A0's database, and the
 block's clock check reads the same insertion delay (2.691 ns) and skew
-(0.533 ns) on ``clk_core`` at the slow corner (run r28). The timing models
+(0.533 ns) on ``clk_core`` at the slow corner (runs r29 and r30). The timing models
 differ from A0's by at most 18 ps at the slow corner and 5 ps at the fast
 corner, from the changed routing's parasitics, so a chip timed with A0's
 models is re-timed with those of the variant that it takes.

@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------
-.. r28_r29_release.rst    Release runs r28 and r29
+.. r28_r29_release.rst    First release runs r28 and r29
 .. ----------------------------------------------------------------
 
-=====================================
-r28 and r29: release 1.0 of A0 and B0
-=====================================
+============================================
+r28 and r29: first release runs of A0 and B0
+============================================
 
 r28
 ===
@@ -80,3 +80,7 @@ variant's used spare cells in red, with a straight line to each load
 At the slow corner the late-set flag's worst setup path kept +0.138 ns in
 b0 and +0.114 ns in b0_flag (``setup.rpt`` of each sign-off, functional
 mode).
+
+Run r30 (``r30_release.rst``) later ran the whole ``make signoff`` in one
+command on e62b35f and gave the same four databases byte for byte, with
+A0's ``lock`` check run in place.

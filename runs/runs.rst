@@ -44,6 +44,7 @@ r26    GDS, sign-off    -0.005 [3]  -0.005 [3]  +0.038     0                0   
 r27    GDS, sign-off    +0.090 [3]  0 [3]       +0.046     0                0      986,036 um2 cells
 r28    GDS, sign-off    +0.090 [3]  0 [3]       +0.046     0                0      986,036 um2 cells
 r29    B0, sign-off     +0.090 [3]  0 [3]       +0.046     0                0      986,036 um2 cells
+r30    GDS and B0       +0.090 [3]  0 [3]       +0.046     0                0      986,036 um2 cells
 =====  ===============  ==========  ==========  =========  ===============  =====  ==========================
 
 [1] summed over the 20 worst endpoints of each path group only.
@@ -75,4 +76,6 @@ Records: ``r01_hist_bins.rst``, ``r02_first_place.rst``,
 ``r26_r27_final.rst`` (with ``r26_signoff.txt`` and ``r27_signoff.txt``),
 ``b0_trials.rst`` (revision B0 layouts),
 ``r28_r29_release.rst`` (with ``r28_signoff.txt``, ``r29_b0_signoff.txt``
-and ``r29_b0_flag_signoff.txt``; release 1.0).
+and ``r29_b0_flag_signoff.txt``), ``r30_release.rst`` (with
+``r30_signoff.txt``, ``r30_b0_signoff.txt`` and ``r30_b0_flag_signoff.txt``;
+release 1.0).

@@ -12,48 +12,43 @@ with 14 SRAMs, as revision A0 with spare cells, to be respun in metal only as B0
 
 ![Placed and routed layout, run r27](runs/routed.png)
 
-Release 1.0 is runs r28 and r29 (`runs/r28_r29_release.rst`). r28 is
-`make signoff SIGNOFF_ARGS=--release` on a clean checkout of 6919704,
-which carries the frozen RTL through synthesis,
-placement, the clock tree, routing and GDS (`make finish`), an ECO on the
-routed database (`make eco`: clock trim, weak-driver sizing and buffering,
-setup sizing, hold repair, a buffer beside each SRAM pin near its slew or
-load limit, on extractions scaled to each corner, then a second sizing pass
-on the rerouted database), the hand-off views (`make handoff`), the
-sign-off command in both modes with the release bars, the project's own
-scripts, and then revision B0 in both variants (`make signoff-b0`: the
-metal-only ECO on A0's final database, its views, sign-off and own
-checks). r28's A0 part passed; its B0 part stopped both variants before
-their sign-off, because the side-by-side variants let the flow's report
-and GDS merge run at once (the merge found no DEF). r29 is
-`make signoff-b0 SIGNOFF_ARGS=--release` on r28's checkout fast-forwarded
-to 674b94f, which makes them two calls, on r28's A0 database. A whole
-`make signoff` of the final commit in one command, about 2 h 45 min, has
-not run. Commits after 674b94f change only records and documents.
+Release 1.0 is run r30 (`runs/r30_release.rst`):
+`make signoff SIGNOFF_ARGS=--release` in one command on a clean checkout of
+e62b35f, with the locked limits beside it, exit 0 after 2 h 06 min at eight
+threads. It carries the frozen RTL through synthesis, placement, the clock
+tree, routing and GDS (`make finish`), an ECO on the routed database
+(`make eco`: clock trim, weak-driver sizing and buffering, setup sizing,
+hold repair, a buffer beside each SRAM pin near its slew or load limit, on
+extractions scaled to each corner, then a second sizing pass on the
+rerouted database), the hand-off views (`make handoff`), the sign-off
+command in both modes with the release bars, the project's own scripts, and
+then revision B0 in both variants (`make signoff-b0`: the metal-only ECO on
+A0's final database, its views, sign-off and own checks). Its four routed
+databases equal those of the earlier release runs r28 and r29
+(`runs/r28_r29_release.rst`) byte for byte, since the flow repeats exactly
+at its thread count. Commits after e62b35f change only records and
+documents.
 
-Revision A0 is **signed off** (r28): SIGNOFF PASS with 30 checks, among
-them setup (+0.090 ns) and hold (+0.046 ns) in both modes at every corner,
-the clock checks, slew and capacitance, DRC, LVS, IR drop, equivalence, the
+Revision A0 is **signed off** (r30): SIGNOFF PASS with 31 checks
+(`runs/r30_signoff.txt`), among them the locked limits (`lock`, 2 of 2),
+setup (+0.090 ns) and hold (+0.046 ns) in both modes at every corner, the
+clock checks, slew and capacitance, DRC, LVS, IR drop, equivalence, the
 netlist simulations, the committed hand-off views (`rebuilt`, 6 of 6) and
-the record, and every own script passes. r28's run had no copy of the
-locked limits beside the checkout, so its `lock` check read N/A; the same
-checkout then ran `signoff run signoff/avezzano_tmo.toml --only lock` with
-them, which passed (2 of 2). The final A0 database equals that of run r27
-byte for byte: the flow repeats exactly at its thread count.
+the record, and every own script passes.
 
-Revision B0 is **signed off** in both variants (r29): b0 carries both
+Revision B0 is **signed off** in both variants (r30): b0 carries both
 changes and b0_flag the late-set flag alone, which ships if change 1 is not
 approved. Each is laid out on A0's final database from its spare cells only,
 routes with 0 violations and no antenna net, and reads SIGNOFF PASS with the
-release bars, 32 checks (`runs/r29_b0_signoff.txt`,
-`runs/r29_b0_flag_signoff.txt`): lock, equivalence against the patched RTL,
+release bars, 32 checks (`runs/r30_b0_signoff.txt`,
+`runs/r30_b0_flag_signoff.txt`): lock, equivalence against the patched RTL,
 the frozen base (placement, base layers, clock tree, pins, pin order,
 outline), bench, mutants and netlist simulations of the patched testbench,
 setup (+0.090 ns in both, A0's own worst path; the flag's worst path keeps
-+0.138 ns in b0 and +0.114 ns in b0_flag, slow corner) and hold
-(+0.046 ns), electrical, DRC, LVS, IR drop (0.136%), the
-committed views (`rebuilt`, 6 of 6) and the record. The own checks pass on
-both: spare gates 29 and 29 (b0) and 29 (b0_flag) against 30 a change,
++0.138 ns in b0 and +0.114 ns in b0_flag, slow corner, r29 on the same
+databases) and hold (+0.046 ns), electrical, DRC, LVS, IR drop (0.136%),
+the committed views (`rebuilt`, 6 of 6) and the record. The own checks pass
+on both: spare gates 29 and 29 (b0) and 29 (b0_flag) against 30 a change,
 every one a spare, no cell added, removed, moved or resized, no clock
 buffer changed; no difference on any of the 10 layers up to Cont against
 A0; the spare check in its B0 mode (increment enable 2.175 ns in b0); clock
@@ -79,18 +74,18 @@ and the run that produced each. Runs are described under `runs/`.
 |------------------------------------------|--------------------------------|----------------------------------|----------------|
 | Throughput                               | at least 1.0 pixel per cycle   | 1.0                              | bench workload |
 | Pixel latency                            | constant, at most 22 cycles    | 20, constant                     | bench workload |
-| Setup, every corner and mode             | met after routing              | +0.090 ns (sign-off)             | r28            |
-| Hold, every corner and mode              | met after routing              | +0.046 ns (sign-off)             | r28            |
-| Clock insertion delay, clk_core          | at most 3.0 ns, slow, max RC   | 2.691 ns (0.309 ns margin)       | r28            |
-| Clock skew, clk_core                     | at most 0.6 ns, slow, max RC   | 0.532 ns (0.068 ns margin)       | r28            |
-| Clock port skew, clock-pin slew          | sign-off limits                | 0.357 of 0.5 ns, 96 of 150 ps    | r28            |
-| Slew and capacitance                     | Liberty limits                 | met; worst 0.490 ns, 58.4 fF     | r28            |
-| Idle standard-cell power                 | at most 15% of full load, slow | 14.6% (9.604 of 65.707 mW)       | r28            |
-| Static IR drop                           | at most 3% per rail            | 0.136% (1.63 mV)                 | r28            |
-| DRC, LVS                                 | clean                          | clean                            | r28            |
-| Spare cells                              | 2%, five kinds, 150 um         | 2.82%, five kinds, 116.4 um      | r28            |
-| Histogram increment enable               | at least 1 ns setup slack      | 2.619 ns (1.619 ns margin)       | r28            |
-| Scan chains                              | eight, shift through each      | 705 x 6, 700, 114, all shift     | r28            |
+| Setup, every corner and mode             | met after routing              | +0.090 ns (sign-off)             | r30            |
+| Hold, every corner and mode              | met after routing              | +0.046 ns (sign-off)             | r30            |
+| Clock insertion delay, clk_core          | at most 3.0 ns, slow, max RC   | 2.691 ns (0.309 ns margin)       | r30            |
+| Clock skew, clk_core                     | at most 0.6 ns, slow, max RC   | 0.532 ns (0.068 ns margin)       | r30            |
+| Clock port skew, clock-pin slew          | sign-off limits                | 0.357 of 0.5 ns, 96 of 150 ps    | r30            |
+| Slew and capacitance                     | Liberty limits                 | met; worst 0.490 ns, 58.4 fF     | r30            |
+| Idle standard-cell power                 | at most 15% of full load, slow | 14.6% (9.604 of 65.707 mW)       | r30            |
+| Static IR drop                           | at most 3% per rail            | 0.136% (1.63 mV)                 | r30            |
+| DRC, LVS                                 | clean                          | clean                            | r30            |
+| Spare cells                              | 2%, five kinds, 150 um         | 2.82%, five kinds, 116.4 um      | r30            |
+| Histogram increment enable               | at least 1 ns setup slack      | 2.619 ns (1.619 ns margin)       | r30            |
+| Scan chains                              | eight, shift through each      | 705 x 6, 700, 114, all shift     | r30            |
 | Cell count (estimate)                    | about 31,000                   | 49,723 logic cells at 8 bins     | r21 netlist    |
 
 ## Layout of the repository
@@ -102,7 +97,7 @@ and the run that produced each. Runs are described under `runs/`.
 | `model/`     | bit-accurate reference model and case generators                 |
 | `tests/`     | generated test cases, unit tests and bad inputs for own checks   |
 | `flow/`      | flow settings, constraints by mode, floorplan and grid scripts   |
-| `scripts/`   | the project's own checks                                         |
+| `scripts/`   | own checks, layout picture, sign-off record excerpt              |
 | `signoff/`   | sign-off configuration and the list of open items               |
 | `doc/`       | specification, interface, integration notes, review record       |
 | `runs/`      | table of runs and a record of each run that decided something    |
