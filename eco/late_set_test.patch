@@ -155,9 +155,9 @@ diff -ruN a/tb/avezzano_tmo_tb.sv b/tb/avezzano_tmo_tb.sv
    localparam int  SPAN_DELAY       = 64;
 +  localparam int  POLL_LIMIT       = 200;
    localparam int  INJECT_LENGTH    = 21;
- 
-   // ----------------------------------------------------------------
-@@ -180,6 +181,7 @@
+   localparam int  BESIDE_RELEASE   = 330;
+   localparam int  BESIDE_WORDS     = 24;
+@@ -182,6 +183,7 @@
    int  rx_need     [2][FRAME_DEPTH];
    int  tx_need     [2][FRAME_DEPTH];
    bit  span_on     [2] = '{0, 0};
@@ -165,7 +165,7 @@ diff -ruN a/tb/avezzano_tmo_tb.sv b/tb/avezzano_tmo_tb.sv
  
    bit          override_valid [PIXEL_DEPTH];
    logic [31:0] override_word  [PIXEL_DEPTH];
-@@ -302,7 +304,15 @@
+@@ -304,7 +306,15 @@
          seen_frame_entry = 1;
          if (ring_mem[i][39:32] >= frame_total) fail($sformatf("ring.hex entry %0d names frame %0d", i, ring_mem[i][39:32]));
        end
@@ -182,7 +182,7 @@ diff -ruN a/tb/avezzano_tmo_tb.sv b/tb/avezzano_tmo_tb.sv
      end
  
      index_links();
-@@ -348,12 +358,12 @@
+@@ -350,12 +360,12 @@
      for (int side = 0; side < 2; side++) begin
        position = -1;
        for (int i = 0; i < rx_count[side]; i++) begin
@@ -197,7 +197,7 @@ diff -ruN a/tb/avezzano_tmo_tb.sv b/tb/avezzano_tmo_tb.sv
        end
        for (int f = 0; f < FRAME_DEPTH; f++) begin
          first = rx_count[side];
-@@ -598,11 +608,31 @@
+@@ -609,11 +619,31 @@
    int rx_junk     [2] = '{0, 0};
    bit rx_showing_junk [2] = '{0, 0};
  
@@ -229,7 +229,7 @@ diff -ruN a/tb/avezzano_tmo_tb.sv b/tb/avezzano_tmo_tb.sv
      if (rx_deferred[side][i]) begin
        if (sof_accepted <= tag) return 0;
        if (cycle < sof_cycle[tag] + SPAN_DELAY) return 0;
-@@ -981,10 +1011,25 @@
+@@ -1013,10 +1043,25 @@
        8'h00:   ring_expect(KIND_WRITE, address, data, KIND_OK, 16'h0, 1, where);
        8'h01:   ring_expect(KIND_READ, address, 16'h0, KIND_OK, data, 1, where);
        8'h02:   ring_expect(KIND_READ, address, 16'h0, KIND_OK, 16'h0, 0, where);
@@ -255,7 +255,7 @@ diff -ruN a/tb/avezzano_tmo_tb.sv b/tb/avezzano_tmo_tb.sv
    task automatic ring_case_setup();
      for (int i = 0; i < ring_count && ring_mem[i][39:32] == 8'hFF; i++) begin
        ring_take();
-@@ -1088,18 +1133,23 @@
+@@ -1120,18 +1165,23 @@
    task automatic finish_case();
      logic [15:0] status;
      int          polls;
@@ -280,7 +280,7 @@ diff -ruN a/tb/avezzano_tmo_tb.sv b/tb/avezzano_tmo_tb.sv
      ring_read_expect(REG_FRAME_COUNT, 16'(frames_since_reset), 16'hFFFF, "frames completed");
      ring_give();
      repeat (20) @(posedge clk_ring);
-@@ -2158,6 +2208,41 @@
+@@ -2221,6 +2271,41 @@
      finish_case();
    endtask
  
@@ -322,7 +322,7 @@ diff -ruN a/tb/avezzano_tmo_tb.sv b/tb/avezzano_tmo_tb.sv
    // ----------------------------------------------------------------
    // Main sequence
    // ----------------------------------------------------------------
-@@ -2172,6 +2257,7 @@
+@@ -2235,6 +2320,7 @@
  
      case (test_name)
        "workload", "exchange_span":                   case_name = "workload";
@@ -330,7 +330,7 @@ diff -ruN a/tb/avezzano_tmo_tb.sv b/tb/avezzano_tmo_tb.sv
        "tables":                                      case_name = "tables";
        "exchange":                                    case_name = "exchange";
        "edges":                                       case_name = "edges";
-@@ -2197,6 +2283,7 @@
+@@ -2260,6 +2346,7 @@
        "blanking":        run_blanking();
        "table_stall":     run_table_stall();
        "exchange_span":   run_exchange_span();

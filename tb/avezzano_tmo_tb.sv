@@ -56,6 +56,8 @@ module avezzano_tmo_tb;
   localparam int  SPAN_SPLIT       = 32;
   localparam int  SPAN_DELAY       = 64;
   localparam int  INJECT_LENGTH    = 21;
+  localparam int  BESIDE_RELEASE   = 330;
+  localparam int  BESIDE_WORDS     = 24;
 
   // ----------------------------------------------------------------
   // Ports of the design
@@ -397,6 +399,12 @@ module avezzano_tmo_tb;
   int  inject_before [2] = '{-1, -1};
   int  inject_tag    [2] = '{0, 0};
 
+  int     beside_frame   = -1;
+  int     beside_release = 0;
+  int     beside_span    = 0;
+  longint beside_take [BESIDE_WORDS];
+  int     beside_takes   = 0;
+
   int     freeze_frame  [2] = '{-1, -1};
   int     freeze_stage  [2] = '{0, 0};
   int     freeze_length [2] = '{0, 0};
@@ -420,9 +428,12 @@ module avezzano_tmo_tb;
   int rx_accepted [2] = '{0, 0};
   int tx_index    [2] = '{0, 0};
 
+  // The east set held beside the next build does not hold back that frame.
   function automatic bit frame_may_start(input int f);
+    int east_need;
+    east_need = (f > 0 && f == beside_frame + 1) ? tx_need[1][f - 1] : tx_need[1][f];
     return rx_accepted[0] >= rx_need[0][f] && rx_accepted[1] >= rx_need[1][f] &&
-           tx_index[0] >= tx_need[0][f] && tx_index[1] >= tx_need[1][f];
+           tx_index[0] >= tx_need[0][f] && tx_index[1] >= east_need;
   endfunction
 
   always @(posedge clk_core) begin : source_agent
@@ -615,6 +626,10 @@ module avezzano_tmo_tb;
     int    junk;
     bit    showing;
     bit    present;
+    bit    held;
+    bit    quiet;
+    bit    released;
+    longint release_at;
     if (link_session != session) begin
       link_session <= session;
       for (int side = 0; side < 2; side++) begin
@@ -626,6 +641,16 @@ module avezzano_tmo_tb;
         tx_ready[side]    <= 1'b0;
       end
     end else begin
+      // East send held from the last pixel of one frame into the build after
+      // the next, then sent with ready high. The receive ports fall quiet 16
+      // cycles ahead of the release, so that words already on their way are
+      // written before it.
+      release_at = last_cycle[beside_frame + 1] + beside_release;
+      released = beside_frame >= 0 && last_accepted > beside_frame + 1 && cycle >= release_at;
+      held = beside_frame >= 0 && last_accepted > beside_frame && !released;
+      quiet = beside_frame >= 0 && last_accepted > beside_frame + 1 && cycle >= release_at - 16 &&
+              cycle < release_at + beside_span;
+
       for (int side = 0; side < 2; side++) begin
         next = rx_index[side];
         junk = rx_junk[side];
@@ -648,6 +673,7 @@ module avezzano_tmo_tb;
             present = word_may_go(side, next);
           end
           if (present && rx_gap > 0 && $urandom_range(99, 0) < rx_gap) present = 0;
+          if (quiet) present = 0;
           rx_valid[side] <= present;
           if (present && showing)
             rx_data[side] <= (junk == INJECT_LENGTH) ? 32'h8000_00C3 : (32'($urandom) & 32'h7FFF_7FFF);
@@ -669,8 +695,14 @@ module avezzano_tmo_tb;
                              tx_data_w[side], tx_mem[side][tx_index[side]]));
           end
           tx_index[side] <= tx_index[side] + 1;
+          if (side == 1 && quiet && released && beside_takes < BESIDE_WORDS) begin
+            beside_take[beside_takes] <= cycle - release_at;
+            beside_takes <= beside_takes + 1;
+          end
         end
         tx_ready[side] <= (tx_ready_level >= 100) || ($urandom_range(99, 0) < tx_ready_level);
+        if (side == 1 && held) tx_ready[side] <= 1'b0;
+        else if (side == 1 && quiet) tx_ready[side] <= 1'b1;
       end
     end
   end
@@ -1906,8 +1938,39 @@ module avezzano_tmo_tb;
     tx_ready_level = 70;
     sink_ready     = 100;
     latency_strict = 1;
+    beside_frame   = 1;
+    beside_release = BESIDE_RELEASE;
+    beside_span    = 4 * BESIDE_WORDS;
     play_case();
     if (rx_junk[0] != 0 || rx_junk[1] != 0) fail("the cut-short neighbour sets were not all sent");
+    check_beside_build();
+  endtask
+
+  // BESIDE_RELEASE cycles after the last pixel of frame 2, the build after
+  // it works on zone 2 in bank 0, so the east send (banks 1 and 3) meets no
+  // other access and must keep the pace it has with its banks free. A
+  // refused read adds a cycle. The first two gaps are skipped because the
+  // words already buffered at the port go out back to back.
+  task automatic check_beside_build();
+    int pace;
+    int gap;
+    if (beside_takes < BESIDE_WORDS)
+      fail($sformatf("east link sent %0d words in the %0d cycles after its release beside the curve build, expected %0d",
+                     beside_takes, beside_span, BESIDE_WORDS));
+    pace = 1 << 30;
+    for (int k = 2; k + 1 < BESIDE_WORDS; k++) begin
+      gap = int'(beside_take[k + 1] - beside_take[k]);
+      if (gap < pace) pace = gap;
+    end
+    for (int k = 2; k + 1 < BESIDE_WORDS; k++) begin
+      gap = int'(beside_take[k + 1] - beside_take[k]);
+      if (gap != pace) begin
+        fail($sformatf("east link word %0d after the release beside the curve build took %0d cycles, the others %0d, so a build access to another bank held it",
+                       k + 1, gap, pace));
+        return;
+      end
+    end
+    $display("east send beside the curve build: %0d words, one every %0d cycles", BESIDE_WORDS, pace);
   endtask
 
   task automatic run_edges();
