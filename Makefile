@@ -19,7 +19,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD = openroad -no_init -exit
 
 .PHONY: all synth floorplan place cts route finish eco ci function early \
-        check-model check-reserved test-reserved-check \
+        check-model test-model-check test-curve-gen-check check-reserved test-reserved-check \
+        test-placed-check \
         check-placed check-floorplan test-floorplan-check check-spares \
         test-spares-check power-sources \
         layout-png check-clock test-clock-check check-topmetal2 \
@@ -83,6 +84,13 @@ function:
 check-placed:
 	PLACED_ODB=$(PLACED) $(OPENROAD) scripts/check_placed.tcl
 
+# A constraint that names no port must fail the name lookup
+test-placed-check:
+	! PLACED_ODB=$(PLACED) PLACED_SDC=tests/cases/placed/unmatched_port.sdc \
+	  $(OPENROAD) scripts/check_placed.tcl > $(WORK_HOME)/unmatched_port.log
+	grep -q "^FAIL  names: get_ports vout_no_such_port" $(WORK_HOME)/unmatched_port.log
+	@echo "cases: 1 passed, 0 failed"
+
 early:
 	signoff run signoff/avezzano_tmo.toml --early $(PLACED)
 
@@ -129,6 +137,34 @@ check-model:
 	python3 model/check_model.py
 	python3 model/gen_cases.py --check
 	bash tests/unit/run_curve_gen.sh
+
+# A case file with one word changed must fail the case comparison
+MODEL_BAD = build/model_bad
+
+test-model-check:
+	rm -rf $(MODEL_BAD)
+	mkdir -p $(MODEL_BAD)
+	cp -r tests/cases/basic $(MODEL_BAD)/
+	sed -i '3y/0123456789abcdef/123456789abcdef0/' $(MODEL_BAD)/basic/expect.hex
+	! python3 model/gen_cases.py --check --out $(MODEL_BAD) basic > $(MODEL_BAD).log
+	grep -q "^CHECK FAIL basic/expect.hex differs" $(MODEL_BAD).log
+	@echo "cases: 1 passed, 0 failed"
+
+# The product register's load condition stuck at 1 must fail the unit
+# test once curve-bank requests are refused, and pass while all are granted
+STEP_STUCK = build/unit/step_stuck
+
+test-curve-gen-check:
+	rm -rf $(STEP_STUCK)
+	mkdir -p $(STEP_STUCK)
+	cp rtl/curve_gen.sv $(STEP_STUCK)/
+	patch -s -F0 $(STEP_STUCK)/curve_gen.sv tests/cases/unit_mutants/step_stuck.patch
+	! cmp -s rtl/curve_gen.sv $(STEP_STUCK)/curve_gen.sv
+	! CURVE_GEN_RTL=$(STEP_STUCK)/curve_gen.sv CURVE_GEN_WORK=$(STEP_STUCK)/work HIST_BINS_LIST=8 \
+	  bash tests/unit/run_curve_gen.sh > $(STEP_STUCK).log
+	grep -q "^PASS HIST_BINS 8, refusals 0%" $(STEP_STUCK).log
+	grep -q "^FAIL HIST_BINS 8, refusals 25%" $(STEP_STUCK).log
+	@echo "cases: 1 passed, 0 failed"
 
 # Logic reserved for the B0 respin must survive synthesis
 SYNTH_NETLIST = $(RESULTS)/1_2_yosys.v
@@ -185,7 +221,8 @@ test-topmetal2-check:
 # ----------------------------------------------------------------
 
 .PHONY: check-fourstate check-fourstate-synth test-fourstate-check \
-        check-scan test-scan-check check-idle-power test-idle-power-check
+        check-scan test-scan-check check-idle-power test-idle-power-check \
+        check-wall test-wall-check check-wall-fix check-wall-netlist
 
 FOURSTATE_BAD = build/fourstate/no_tx_valid_reset
 SCAN_DIR      = build/scan
@@ -247,6 +284,41 @@ test-idle-power-check:
 	grep -q "^FAIL idle power [0-9.]* mW of [0-9.]* mW full load ([0-9.]*%), limit 15%" $(POWER_DIR)/gates_open.log
 	@echo "cases: 1 passed, 0 failed"
 
+# Four tiles in a row against the wall model, RTL, after the committed
+# wall case is compared with a fresh run of its generator
+WALL_DIR      = build/wall
+WALL_NETLIST ?= $(ECO_RESULTS)/6_final.v
+
+check-wall:
+	python3 model/wall_model.py --check
+	tests/wall/run.sh --work $(WALL_DIR)/rtl
+
+# Tile 2 with its west and east receive links swapped must fail on the
+# sets that it receives
+test-wall-check:
+	mkdir -p $(WALL_DIR)
+	python3 tests/wall/swap_links.py tests/wall/wall_tb.sv $(WALL_DIR)/swapped_tb.sv 2
+	! tests/wall/run.sh --bench $(WALL_DIR)/swapped_tb.sv --work $(WALL_DIR)/swapped > $(WALL_DIR)/swapped.log
+	grep -q "^FAIL links tile 2 west receive, set 0 word" $(WALL_DIR)/swapped.log
+	grep -q "^FAIL links tile 2 east receive, set 0 word" $(WALL_DIR)/swapped.log
+	@echo "cases: 1 passed, 0 failed"
+
+# The wall on a copy of the RTL with the link fix of eco/, which A0
+# does not carry
+WALL_FIX = $(WALL_DIR)/link_abandon
+
+check-wall-fix:
+	python3 model/wall_model.py --check
+	rm -rf $(WALL_FIX)
+	mkdir -p $(WALL_FIX)
+	cp -r rtl $(WALL_FIX)/
+	patch -d $(WALL_FIX) -p1 -s --fuzz=0 --no-backup-if-mismatch < eco/link_abandon.patch
+	tests/wall/run.sh --rtl $(WALL_FIX)/rtl --work $(WALL_FIX)/run
+
+# The same wall of four final netlists with the kit's cell models
+check-wall-netlist:
+	tests/wall/run.sh --netlist $(WALL_NETLIST) --work $(WALL_DIR)/netlist
+
 # ----------------------------------------------------------------
 # Generated views
 # ----------------------------------------------------------------
@@ -268,8 +340,12 @@ layout-png:
 
 ci:
 	$(MAKE) check-model
+	$(MAKE) test-model-check
+	$(MAKE) test-curve-gen-check
 	$(MAKE) check-fourstate
 	$(MAKE) test-fourstate-check
+	$(MAKE) check-wall-fix
+	$(MAKE) test-wall-check
 	$(MAKE) function
 	$(MAKE) place
 	$(MAKE) check-reserved
@@ -278,6 +354,7 @@ ci:
 	$(MAKE) check-scan
 	$(MAKE) test-scan-check
 	$(MAKE) check-placed
+	$(MAKE) test-placed-check
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) test-floorplan-check
@@ -297,7 +374,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS  ?=
 OWN_CHECKS    = check-model check-fourstate check-fourstate-synth check-reserved \
                 check-scan check-placed check-spares check-clock check-idle-power \
-                check-topmetal2
+                check-topmetal2 check-wall check-wall-netlist
 
 # The hand-off views are built ahead of the sign-off, which compares
 # the committed ones with them, so they extract the database themselves.

@@ -2,7 +2,7 @@
 # check_placed.tcl    Constraints, macros and supplies when placed
 # ----------------------------------------------------------------
 
-# Usage: PLACED_ODB=FILE openroad -no_init -exit check_placed.tcl
+# Usage: PLACED_ODB=FILE [PLACED_SDC=FILE] openroad -no_init -exit check_placed.tcl
 # The database is read with the flow's libraries and the functional
 # constraints as written, so that every name in them is looked up again.
 
@@ -37,6 +37,12 @@ foreach sram {256x64 256x32 256x48} {
 }
 read_db $odb_file
 
+# A bad input may name other constraints
+set sdc_file $flow_dir/constraints/avezzano_tmo.sdc
+if {[info exists ::env(PLACED_SDC)] && $::env(PLACED_SDC) ne ""} {
+  set sdc_file $::env(PLACED_SDC)
+}
+
 # OpenSTA only warns when a name matches nothing. Each lookup is counted
 # here while the constraints are read.
 set unmatched {}
@@ -50,7 +56,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     return $found
   } $command]
 }
-read_sdc $flow_dir/constraints/avezzano_tmo.sdc
+read_sdc $sdc_file
 foreach command {get_ports get_pins get_cells get_nets get_clocks} {
   rename $command {}
   rename original_$command $command

@@ -10,7 +10,8 @@ cd "$(dirname "$0")/../.."
 HIST_BINS_LIST="${HIST_BINS_LIST:-8 16 32}"
 REFUSE_PERCENT="${REFUSE_PERCENT:-25}"
 CASES=tests/cases/curve_gen
-WORK=build/unit/curve_gen
+WORK="${CURVE_GEN_WORK:-build/unit/curve_gen}"
+RTL="${CURVE_GEN_RTL:-rtl/curve_gen.sv}"
 
 for tool in python3 iverilog vvp timeout; do
     if ! command -v "$tool" > /dev/null; then
@@ -44,7 +45,7 @@ fi
 # Each size runs once with every grant given and once with random refusals.
 for bins in $HIST_BINS_LIST; do
     iverilog -g2012 -o "$WORK/sim_$bins" -P "curve_gen_tb.HIST_BINS=$bins" \
-        tests/unit/curve_gen_tb.sv rtl/curve_gen.sv rtl/clock_gate.sv \
+        tests/unit/curve_gen_tb.sv "$RTL" rtl/clock_gate.sv \
         scripts/sim_models/sg13g2_slgcp_1.v 2> "$WORK/compile_$bins.log" || {
         echo "FAIL HIST_BINS $bins does not compile (see $WORK/compile_$bins.log)"
         failures+=("compile_$bins")
