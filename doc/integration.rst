@@ -229,6 +229,17 @@ wall, the outer link is disabled through CONTROL, its ``rx_valid`` is tied
 low and its ``tx_ready`` tied high. A link whose neighbour never takes a word
 does not hold the tile's video.
 
+Revision A0 and both variants of B0 deviate from the link protocol in one
+case. When a tile is held in core reset across a build of its neighbour,
+the neighbour abandons its set with a data word still in its send skid
+buffer, and after the release it sends that word after the one that was on
+the port. The receiver discards it, because no set is open. The build
+whose header never left takes no set number, so from then on the set
+numbers on that link, and LINK_WEST and LINK_EAST of the tile that was
+reset, read one lower than the Avezzano-TMO Block Specification, section
+6.2, gives. The curves and the pixels are not affected. The fix, change 3
+in section 9, waits for a later respin.
+
 8 Scan Ports
 ============
 
@@ -239,8 +250,9 @@ The scan ports are ``scan_en``, ``scan_mode``, ``scan_in[7:0]`` and
 ``rst_ring_n`` and opens every clock gate, and ``scan_en`` selects shift. In
 the RTL netlist ``scan_out`` is tied low and ``scan_in`` drives nothing. The
 chains are stitched by placement, so the netlist delivered with the layout is
-the one for test generation. The chain lengths are to be measured after
-stitching.
+the one for test generation. After stitching, chains 0 to 5 hold 705
+flip-flops each, chain 6 holds 700 and chain 7 holds 114 (run r30, scan
+shift simulation of the final netlist).
 
 9 Revision B0
 =============
@@ -259,6 +271,8 @@ Change             Effect                                                       
 2 Late-set flag    STATUS bit 15 becomes a sticky flag, readable over the ring,  In both variants
                    set when a neighbour's edge curves arrive after the next
                    frame has started
+3 Link abandon     A new build or a disable also clears the send skid buffer,    In neither variant; for a
+                   so that an abandoned set leaves no data word behind           later respin
 =================  ============================================================  ==============================
 
 In A0 the overlay bit is stored and readable without effect (Avezzano-TMO
@@ -269,6 +283,11 @@ come. Each variant's reviewable views are committed under
 ``views/avezzano_tmo-b0/`` and ``views/avezzano_tmo-b0_flag/``, and its
 sign-off compares them with each rebuild.
 
+Change 3 is written as a patch of the RTL but not laid out. Read on the
+final netlist of run r30, it takes five spare gates (four NAND2 and one
+inverter) and moves two inputs, within the limit of 30 gates for a change.
+Its timing has not been checked.
+
 The pin table and the abstract of both variants equal A0's. The clock tree
 is A0's: the sign-off's frozen check compares it with A0's database, and the
 block's clock check reads the same insertion delay (2.691 ns) and skew
@@ -276,3 +295,49 @@ block's clock check reads the same insertion delay (2.691 ns) and skew
 differ from A0's by at most 18 ps at the slow corner and 5 ps at the fast
 corner, from the changed routing's parasitics, so a chip timed with A0's
 models is re-timed with those of the variant that it takes.
+
+10 Fill and Density
+===================
+
+The block carries no metal, Activ or GatPoly fill, because the flow's fill
+step is left off. Its rows are closed with filler cells
+(``sg13g2_fill_1`` and ``sg13g2_fill_2``, 19,065 and 292,487 of them in the
+final database of run r30), which the ECO stage places after its last
+routing pass. The block holds no decap cell, because decap cells placed
+after routing broke the spacing to the routed wires. Its supply decoupling
+is therefore only that of the cells, the SRAMs and the grid. The static IR
+drop (section 3) is the only supply figure, and no dynamic drop has been
+analysed.
+
+The sign-off's DRC leaves the density rules out and says so in its notes.
+The kit's density deck, run on its own on the A0 GDS of run r30, reads the
+global densities over the die (3.361 mm2) that are listed below.
+
+=============  =======  ==============  ==================
+Layer          Density  Kit limit       Result
+=============  =======  ==============  ==================
+Activ          30.29%   35% to 55%      below the minimum
+GatPoly        17.80%   at least 15%    met
+Metal1         26.81%   35% to 60%      below the minimum
+Metal2         15.82%   35% to 60%      below the minimum
+Metal3         20.88%   35% to 60%      below the minimum
+Metal4         17.56%   35% to 60%      below the minimum
+Metal5         15.43%   35% to 60%      below the minimum
+TopMetal1      5.72%    25% to 70%      below the minimum
+TopMetal2      0.00%    25% to 70%      the chip's layer
+=============  =======  ==============  ==================
+
+In 800 x 800 um windows, the coverage of Metal2, Metal3, Metal4 and
+Metal5 falls below the kit's 25% in 15, 12, 14 and 15 windows. No window
+and no layer exceeds a maximum density, and no metal plate needs slits.
+
+The density rules apply to the whole chip, so the chip must fill the block's
+area to the kit's minimum densities on every layer above, with the kit's
+fill generator on the merged GDS. The abstract obstructs Metal1 to
+TopMetal1 over the whole block, so a fill step that sees only the abstract
+leaves the block empty. Fill adds coupling capacitance that the block's
+extractions do not hold, and the block keeps only +0.090 ns of setup slack
+(run r30). The chip must therefore keep the fill at the kit's spacing from
+signal wires and time the block again on an extraction that includes its
+fill. Revision B0 changes metal layers only, so the Activ and GatPoly fill
+of A0 stands, and the metal fill is generated again around B0's routing.

@@ -12,52 +12,82 @@ with 14 SRAMs, as revision A0 with spare cells, to be respun in metal only as B0
 
 ![Placed and routed layout, run r27](runs/routed.png)
 
-Release 1.0 is run r30 (`runs/r30_release.rst`):
+Release 1.0.1 is run r31 (`runs/r31_release.rst`):
 `make signoff SIGNOFF_ARGS=--release` in one command on a clean checkout of
-e62b35f, with the locked limits beside it, exit 0 after 2 h 06 min at eight
-threads. It carries the frozen RTL through synthesis, placement, the clock
-tree, routing and GDS (`make finish`), an ECO on the routed database
-(`make eco`: clock trim, weak-driver sizing and buffering, setup sizing,
-hold repair, a buffer beside each SRAM pin near its slew or load limit, on
-extractions scaled to each corner, then a second sizing pass on the
-rerouted database), the hand-off views (`make handoff`), the sign-off
-command in both modes with the release bars, the project's own scripts, and
-then revision B0 in both variants (`make signoff-b0`: the metal-only ECO on
-A0's final database, its views, sign-off and own checks). Its four routed
-databases equal those of the earlier release runs r28 and r29
-(`runs/r28_r29_release.rst`) byte for byte, since the flow repeats exactly
-at its thread count. Commits after e62b35f change only records and
-documents.
+RUN_COMMIT, with the locked limits beside it, at the flow's eight threads.
+It carries the frozen RTL through synthesis, placement, the clock tree,
+routing and GDS (`make finish`), an ECO on the routed database (`make eco`:
+clock trim, weak-driver sizing and buffering, setup sizing, hold repair, a
+buffer beside each SRAM pin near its slew or load limit, on extractions
+scaled to each corner, then a second sizing pass on the rerouted database),
+the hand-off views (`make handoff`), the sign-off command in both modes with
+the release bars, the project's own scripts, and then revision B0 in both
+variants (`make signoff-b0`: the metal-only ECO on A0's final database, its
+views, sign-off and own checks).
 
-Revision A0 is **signed off** (r30): SIGNOFF PASS with 31 checks
-(`runs/r30_signoff.txt`), among them the locked limits (`lock`, 2 of 2),
+Release 1.0.1 adds tests and records to release 1.0 (run r30,
+`runs/r30_release.rst`) and changes no layout. The RTL, the flow and the B0
+patches of the layouts are those of release 1.0, and the four routed
+databases of r31 equal those of r30 byte for byte. What changed:
+
+- The testbench's exchange run holds an east set through a frame and
+  releases it beside the next curve build, where its words must keep their
+  pace. This catches one of the four mutants that survived r30. The other
+  three are answered in the test plan (`doc/test_plan.rst`, section 6), a
+  new document that also gives every testbench run and every own test.
+- `make check-wall` joins four instances of the design by their links and
+  ring and checks them against a wall model, on the RTL and on the final
+  netlist (`check-wall-netlist`). It found a fault of the link sender,
+  listed below.
+- Bad inputs for the case comparison, the curve generator's unit test and
+  the placed-database check, in `make ci`.
+- The design review gives the run behind each finding and adds the findings
+  of the release 1.0 review (R19 to R25), and the integration notes give
+  fill, density, filler and decap cells, the chain lengths and the link
+  fault.
+
+Revision A0 reads **SIGNOFF PASS** (r31) with 31 checks
+(`runs/r31_signoff.txt`), among them the locked limits (`lock`, 2 of 2),
 setup (+0.090 ns) and hold (+0.046 ns) in both modes at every corner, the
-clock checks, slew and capacitance, DRC, LVS, IR drop, equivalence, the
-netlist simulations, the committed hand-off views (`rebuilt`, 6 of 6) and
-the record, and every own script passes.
+clock checks, slew and capacitance, DRC, LVS, IR drop, equivalence, bench,
+coverage and mutants (28 of 30, 19 of 20 in control logic), the netlist
+simulations, the committed hand-off views (`rebuilt`, 6 of 6) and the
+record. Every own script passes except the two wall runs, which fail on the
+link fault, so `make signoff` ends with exit 1.
 
-Revision B0 is **signed off** in both variants (r30): b0 carries both
+Revision B0 reads **SIGNOFF PASS** in both variants (r31): b0 carries both
 changes and b0_flag the late-set flag alone, which ships if change 1 is not
 approved. Each is laid out on A0's final database from its spare cells only,
 routes with 0 violations and no antenna net, and reads SIGNOFF PASS with the
-release bars, 32 checks (`runs/r30_b0_signoff.txt`,
-`runs/r30_b0_flag_signoff.txt`): lock, equivalence against the patched RTL,
+release bars, 32 checks (`runs/r31_b0_signoff.txt`,
+`runs/r31_b0_flag_signoff.txt`): lock, equivalence against the patched RTL,
 the frozen base (placement, base layers, clock tree, pins, pin order,
-outline), bench, mutants and netlist simulations of the patched testbench,
-setup (+0.090 ns in both, A0's own worst path; the flag's worst path keeps
-+0.138 ns in b0 and +0.114 ns in b0_flag, slow corner, r29 on the same
-databases) and hold (+0.046 ns), electrical, DRC, LVS, IR drop (0.136%),
-the committed views (`rebuilt`, 6 of 6) and the record. The own checks pass
-on both: spare gates 29 and 29 (b0) and 29 (b0_flag) against 30 a change,
-every one a spare, no cell added, removed, moved or resized, no clock
-buffer changed; no difference on any of the 10 layers up to Cont against
-A0; the spare check in its B0 mode (increment enable 2.175 ns in b0); clock
-insertion 2.691 ns and skew 0.533 ns; placed database; scan through all
-eight chains; idle power 14.6%; TopMetal2.
+outline), bench, mutants (28 of 30, 19 of 20) and netlist simulations of the
+patched testbench, setup (+0.090 ns in both, A0's own worst path; the flag's
+worst path keeps +0.138 ns in b0 and +0.114 ns in b0_flag, slow corner, r29
+on the same databases) and hold (+0.046 ns), electrical, DRC, LVS, IR drop
+(0.136%), the committed views (`rebuilt`, 6 of 6) and the record. The own
+checks pass on both: spare gates 29 and 29 (b0) and 29 (b0_flag) against 30
+a change, every one a spare, no cell added, removed, moved or resized, no
+clock buffer changed; no difference on any of the 10 layers up to Cont
+against A0; the spare check in its B0 mode (increment enable 2.175 ns in
+b0); clock insertion 2.691 ns and skew 0.533 ns; placed database; scan
+through all eight chains; idle power 14.6%; TopMetal2.
 
 ![B0 variant b0: used spare cells (red) and lines to their loads, run r29](runs/routed_b0.png)
 
-`signoff/pending` is empty.
+**Listed miss.** The wall runs fail on A0, and by hand on the RTL of both
+B0 variants, whose patches leave the link sender as it is. When a tile is held in core reset across a build
+of its neighbour, the neighbour sends one data word of the abandoned set
+after the word that was on the port, and from then on its set numbers read
+one low (design review R24, test plan section 7.3). No pixel differs.
+`eco/link_abandon.patch` fixes it, and `make check-wall-fix` (in `make ci`)
+passes the wall on the patched RTL. Read on the final netlist of r30, the
+fix takes five spare gates (four NAND2 and one inverter) and two moved
+inputs, within the limit of 30 gates for a metal-only change. It is not laid
+out, and its timing has not been checked. `signoff/pending` is empty,
+because the miss is in the project's own tests and not in a check of the
+sign-off.
 
 RTL freeze: commit 8805ccc ("Clock the pixel units' stage and capture gates
 from clk_core"). The outline that it fixes at 53% utilization and about 1.6:1
@@ -74,18 +104,19 @@ and the run that produced each. Runs are described under `runs/`.
 |------------------------------------------|--------------------------------|----------------------------------|----------------|
 | Throughput                               | at least 1.0 pixel per cycle   | 1.0                              | bench workload |
 | Pixel latency                            | constant, at most 22 cycles    | 20, constant                     | bench workload |
-| Setup, every corner and mode             | met after routing              | +0.090 ns (sign-off)             | r30            |
-| Hold, every corner and mode              | met after routing              | +0.046 ns (sign-off)             | r30            |
-| Clock insertion delay, clk_core          | at most 3.0 ns, slow, max RC   | 2.691 ns (0.309 ns margin)       | r30            |
-| Clock skew, clk_core                     | at most 0.6 ns, slow, max RC   | 0.532 ns (0.068 ns margin)       | r30            |
-| Clock port skew, clock-pin slew          | sign-off limits                | 0.357 of 0.5 ns, 96 of 150 ps    | r30            |
-| Slew and capacitance                     | Liberty limits                 | met; worst 0.490 ns, 58.4 fF     | r30            |
-| Idle standard-cell power                 | at most 15% of full load, slow | 14.6% (9.604 of 65.707 mW)       | r30            |
-| Static IR drop                           | at most 3% per rail            | 0.136% (1.63 mV)                 | r30            |
-| DRC, LVS                                 | clean                          | clean                            | r30            |
-| Spare cells                              | 2%, five kinds, 150 um         | 2.82%, five kinds, 116.4 um      | r30            |
-| Histogram increment enable               | at least 1 ns setup slack      | 2.619 ns (1.619 ns margin)       | r30            |
-| Scan chains                              | eight, shift through each      | 705 x 6, 700, 114, all shift     | r30            |
+| Setup, every corner and mode             | met after routing              | +0.090 ns (sign-off)             | r31            |
+| Hold, every corner and mode              | met after routing              | +0.046 ns (sign-off)             | r31            |
+| Clock insertion delay, clk_core          | at most 3.0 ns, slow, max RC   | 2.691 ns (0.309 ns margin)       | r31            |
+| Clock skew, clk_core                     | at most 0.6 ns, slow, max RC   | 0.532 ns (0.068 ns margin)       | r31            |
+| Clock port skew, clock-pin slew          | sign-off limits                | 0.357 of 0.5 ns, 96 of 150 ps    | r31            |
+| Slew and capacitance                     | Liberty limits                 | met; worst 0.490 ns, 58.4 fF     | r31            |
+| Idle standard-cell power                 | at most 15% of full load, slow | 14.6% (9.604 of 65.707 mW)       | r31            |
+| Idle standard-cell power, typical corner | reported beside the slow one   | 14.9% (12.048 of 80.975 mW)      | r31            |
+| Static IR drop                           | at most 3% per rail            | 0.136% (1.63 mV)                 | r31            |
+| DRC, LVS                                 | clean                          | clean                            | r31            |
+| Spare cells                              | 2%, five kinds, 150 um         | 2.82%, five kinds, 116.4 um      | r31            |
+| Histogram increment enable               | at least 1 ns setup slack      | 2.619 ns (1.619 ns margin)       | r31            |
+| Scan chains                              | eight, shift through each      | 705 x 6, 700, 114, all shift     | r31            |
 | Cell count (estimate)                    | about 31,000                   | 49,723 logic cells at 8 bins     | r21 netlist    |
 
 ## Layout of the repository
@@ -99,7 +130,7 @@ and the run that produced each. Runs are described under `runs/`.
 | `flow/`      | flow settings, constraints by mode, floorplan and grid scripts   |
 | `scripts/`   | own checks, layout picture, sign-off record excerpt              |
 | `signoff/`   | sign-off configuration and the list of open items               |
-| `doc/`       | specification, interface, integration notes, review record       |
+| `doc/`       | specification, interface, integration notes, test plan, review   |
 | `runs/`      | table of runs and a record of each run that decided something    |
 | `eco/`       | revision B0 patches, cases, variant designs and make fragments   |
 | `views/`     | reviewable hand-off views (LEF, Liberty, SDC, pin table)         |
@@ -116,14 +147,19 @@ SIGNOFF PASS signs the block off.
     make ci
 
 This runs the model checks and the curve generator's unit test, the four-state
-reset simulation, the sign-off's lock, design, bench, coverage and mutant
-checks, the flow through placement, the reserved-logic netlist check, the scan
-shift simulation through every chain, a check of the placed database for
-unconstrained endpoints, unmatched constraints, illegal macros and
+reset simulation, the wall of four tiles on the RTL with the link fix of
+`eco/link_abandon.patch`, the sign-off's lock, design, bench, coverage and
+mutant checks, the flow through placement, the reserved-logic netlist check,
+the scan shift simulation through every chain, a check of the placed database
+for unconstrained endpoints, unmatched constraints, illegal macros and
 unconnected supplies, the sign-off's early check on the placed database, the
-floorplan check and the spare-cell check. Each of the project's own checks is
-also run once on a bad input that it must fail. `.ci/run` installs what it
-needs and calls it. A clean run took 13.9 minutes (commit 6919704, empty HOME).
+floorplan check and the spare-cell check. Each own check in it except the
+model's arithmetic is also run once on a bad input that it must fail (the
+test plan, section 5.3, lists them). The bad inputs of the checks that only
+`make signoff` runs (`test-clock-check`, `test-idle-power-check`,
+`test-topmetal2-check` and the three of B0) are run by hand. `.ci/run`
+installs what it needs and calls it. A clean run took CI_MINUTES minutes
+(commit CI_COMMIT, empty HOME).
 
 Further checks of the project: `python3 model/check_model.py` (model arithmetic),
 `python3 model/gen_cases.py --check` (cases match the generator),
@@ -136,9 +172,12 @@ TM2.bR), `make check-idle-power` (idle against full-load standard-cell
 power at the slow corner, from a gate-level simulation of the final netlist
 that replays the sustained workload and takes the idle window after a whole
 frame and its curve build; `make test-idle-power-check` is its bad input),
-and `make check-spares` (spare count, kinds and distance, the B0 groups'
+`make check-spares` (spare count, kinds and distance, the B0 groups'
 clocks, and at least 1 ns of slow-corner setup slack on the histogram
-increment enable). `make handoff` writes the GDS, LEF abstract, slow and
+increment enable), and `make check-wall` and `make check-wall-netlist`
+(four tiles joined as a wall, on the RTL and on four instances of the final
+netlist, against the wall model; `make test-wall-check` is their bad
+input). Every test and its bad input are listed in the test plan. `make handoff` writes the GDS, LEF abstract, slow and
 fast timing models, netlists, SPEF at three corners, the SDC of each mode,
 the ECO script and the pin table of the final database into
 `build/handoff/`, and `make handoff-views` copies the reviewable ones into
