@@ -158,8 +158,8 @@ model's arithmetic is also run once on a bad input that it must fail (the
 test plan, section 5.3, lists them). The bad inputs of the checks that only
 `make signoff` runs (`test-clock-check`, `test-idle-power-check`,
 `test-topmetal2-check` and the three of B0) are run by hand. `.ci/run`
-installs what it needs and calls it. A clean run took CI_MINUTES minutes
-(commit CI_COMMIT, empty HOME).
+installs what it needs and calls it. A clean run took 14.3 minutes
+(commit a97b622, empty HOME).
 
 Further checks of the project: `python3 model/check_model.py` (model arithmetic),
 `python3 model/gen_cases.py --check` (cases match the generator),
