@@ -49,7 +49,7 @@ kit provides.
 
 The committed views are those of the final database of run r27, whose
 sign-off rebuilt them and found them equal, as did those of the release runs
-r28 and r30, whose final databases are the same byte for byte.
+r28, r30 and r31, whose final databases are the same byte for byte.
 
 2 Pin Order
 ===========

@@ -165,7 +165,7 @@ The twelve runs together must end within 40 s, the bench time that the
 sign-off allows, because it repeats them for every mutant and netlist. The
 workload and exchange_span runs are the longest at about 412,000 and 405,000
 core cycles (about 3.1 ms each). The sign-off of run r31 timed the twelve
-at RTL_SECONDS s together.
+at 2.668 s together.
 
 3 Testbench Runs
 ================
@@ -808,8 +808,9 @@ the edge. It has no other delay.
 7.3 Results
 -----------
 
-The wall runs fail on A0 as listed below. The RTL run takes about 15 s and
-the netlist run 14 min 20 s (849 s of simulation).
+The wall runs fail on A0 as listed below. In run r31 the RTL wall
+simulated in 3 s after its build, and the netlist wall in 816 s after a
+build of 12 s.
 
 ===========================================  ======  =========  =====  ======  =======
 Run                                          Pixels  Alignment  Ring   Links   Abandon

@@ -45,6 +45,7 @@ r27    GDS, sign-off    +0.090 [3]  0 [3]       +0.046     0                0   
 r28    GDS, sign-off    +0.090 [3]  0 [3]       +0.046     0                0      986,036 um2 cells
 r29    B0, sign-off     +0.090 [3]  0 [3]       +0.046     0                0      986,036 um2 cells
 r30    GDS and B0       +0.090 [3]  0 [3]       +0.046     0                0      986,036 um2 cells
+r31    GDS and B0       +0.090 [3]  0 [3]       +0.046     0                0      986,036 um2 cells
 =====  ===============  ==========  ==========  =========  ===============  =====  ==========================
 
 [1] summed over the 20 worst endpoints of each path group only.
@@ -78,4 +79,5 @@ Records: ``r01_hist_bins.rst``, ``r02_first_place.rst``,
 ``r28_r29_release.rst`` (with ``r28_signoff.txt``, ``r29_b0_signoff.txt``
 and ``r29_b0_flag_signoff.txt``), ``r30_release.rst`` (with
 ``r30_signoff.txt``, ``r30_b0_signoff.txt`` and ``r30_b0_flag_signoff.txt``;
-release 1.0).
+release 1.0), ``r31_release.rst`` (with ``r31_signoff.txt``,
+``r31_b0_signoff.txt`` and ``r31_b0_flag_signoff.txt``; release 1.0.1).

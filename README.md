@@ -12,18 +12,18 @@ with 14 SRAMs, as revision A0 with spare cells, to be respun in metal only as B0
 
 ![Placed and routed layout, run r27](runs/routed.png)
 
-Release 1.0.1 is run r31 (`runs/r31_release.rst`):
-`make signoff SIGNOFF_ARGS=--release` in one command on a clean checkout of
-RUN_COMMIT, with the locked limits beside it, at the flow's eight threads.
-It carries the frozen RTL through synthesis, placement, the clock tree,
-routing and GDS (`make finish`), an ECO on the routed database (`make eco`:
-clock trim, weak-driver sizing and buffering, setup sizing, hold repair, a
-buffer beside each SRAM pin near its slew or load limit, on extractions
-scaled to each corner, then a second sizing pass on the rerouted database),
-the hand-off views (`make handoff`), the sign-off command in both modes with
-the release bars, the project's own scripts, and then revision B0 in both
-variants (`make signoff-b0`: the metal-only ECO on A0's final database, its
-views, sign-off and own checks).
+Release 1.0.1 is run r31 (`runs/r31_release.rst`): `make signoff
+SIGNOFF_ARGS=--release` in one command on a clean checkout of a1cd2f8, with
+the locked limits beside it, at the flow's eight threads. It ended after 2 h
+19 min with exit 2, on the two wall runs alone. It carries the frozen RTL
+through synthesis, placement, the clock tree, routing and GDS (`make finish`),
+an ECO on the routed database (`make eco`: clock trim, weak-driver sizing and
+buffering, setup sizing, hold repair, a buffer beside each SRAM pin near its
+slew or load limit, on extractions scaled to each corner, then a second sizing
+pass on the rerouted database), the hand-off views (`make handoff`), the
+sign-off command in both modes with the release bars, the project's own
+scripts, and then revision B0 in both variants (`make signoff-b0`: the
+metal-only ECO on A0's final database, its views, sign-off and own checks).
 
 Release 1.0.1 adds tests and records to release 1.0 (run r30,
 `runs/r30_release.rst`) and changes no layout. The RTL, the flow and the B0
@@ -53,7 +53,7 @@ clock checks, slew and capacitance, DRC, LVS, IR drop, equivalence, bench,
 coverage and mutants (28 of 30, 19 of 20 in control logic), the netlist
 simulations, the committed hand-off views (`rebuilt`, 6 of 6) and the
 record. Every own script passes except the two wall runs, which fail on the
-link fault, so `make signoff` ends with exit 1.
+link fault, so `make signoff` fails (exit 2).
 
 Revision B0 reads **SIGNOFF PASS** in both variants (r31): b0 carries both
 changes and b0_flag the late-set flag alone, which ships if change 1 is not
