@@ -23,6 +23,8 @@ name=""
 work=""
 case_dir=tests/cases/wall
 qdelay=0.1
+jobs=4
+plusargs=()
 
 while [ $# -gt 0 ]; do
     case "$1" in
@@ -31,8 +33,10 @@ while [ $# -gt 0 ]; do
         --netlist)  netlist="$(here "$2")"; shift 2 ;;
         --name)     name="$2"; shift 2 ;;
         --work)     work="$(here "$2")"; shift 2 ;;
-        --case-dir) case_dir="$(here "$2")"; shift 2 ;;
+        --case|--case-dir) case_dir="$(here "$2")"; shift 2 ;;
+        --plusarg)  plusargs+=("$2"); shift 2 ;;
         --qdelay)   qdelay="$2"; shift 2 ;;
+        --jobs)     jobs="$2"; shift 2 ;;
         *) echo "FAIL unknown argument $1"; exit 2 ;;
     esac
 done
@@ -43,9 +47,15 @@ fi
 work="${work:-build/wall/$name}"
 mkdir -p "$work"
 
-for file in "$bench" "$case_dir/pixels.hex" ${netlist:+"$netlist"}; do
+for file in "$bench" ${netlist:+"$netlist"}; do
     [ -f "$file" ] || give_up "$file not found"
 done
+for file in pixels expect ring links frames; do
+    [ -f "$case_dir/$file.hex" ] || give_up "$case_dir/$file.hex not found"
+done
+if [ -n "$rtl_dir" ]; then
+    [ -d "$rtl_dir" ] || give_up "RTL folder $rtl_dir not found"
+fi
 
 # ----------------------------------------------------------------
 # Sources
@@ -81,7 +91,7 @@ for tool in python3 timeout "${tools[@]}"; do
     command -v "$tool" > /dev/null || give_up "$tool not found"
 done
 
-echo "Wall of four tiles on the $what"
+echo "Wall of four tiles on the $what, case ${case_dir#"$PWD"/}"
 
 # ----------------------------------------------------------------
 # Build
@@ -93,8 +103,8 @@ if [ -n "$netlist" ]; then
     build=(iverilog -g2012 -DFUNCTIONAL -o "$work/sim" -s wall_tb "$bench" "${sources[@]}")
     run=(vvp -n "$work/sim")
 else
-    build=(verilator --binary --timing -j 6 -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD
-           -DFUNCTIONAL -DUNIT_DELAY= --top-module wall_tb -Mdir "$work/obj" -o wall_sim "$bench" "${sources[@]}")
+    build=(verilator --binary --timing -j "$jobs" -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD
+           -DFUNCTIONAL -DUNIT_DELAY= -DWALL_RTL --top-module wall_tb -Mdir "$work/obj" -o wall_sim "$bench" "${sources[@]}")
     run=("$work/obj/wall_sim")
 fi
 if ! "${build[@]}" > "$work/compile.log" 2>&1; then
@@ -109,8 +119,8 @@ echo "Built in $((SECONDS - build_start)) s"
 
 run_start=$SECONDS
 status=0
-timeout 7200 "${run[@]}" "+case_dir=$case_dir" > "$work/run.log" 2>&1 || status=$?
-grep -E '^(PASS|FAIL|Reset|Case|Setup|Frames) ' "$work/run.log" || true
+timeout 7200 "${run[@]}" "+case_dir=$case_dir" "${plusargs[@]}" > "$work/run.log" 2>&1 || status=$?
+grep -E '^(PASS|FAIL|Reset|Ring|Case|Setup|Frames) ' "$work/run.log" || true
 echo "Ran in $((SECONDS - run_start)) s"
 summary="$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$work/run.log" | tail -n 1 || true)"
 if [ -z "$summary" ]; then

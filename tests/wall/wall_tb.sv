@@ -14,7 +14,7 @@ module wall_tb;
   localparam int  PORTS          = 2 * TILES;
   localparam int  PIXEL_DEPTH    = 32768;
   localparam int  RING_DEPTH     = 4096;
-  localparam int  LINK_DEPTH     = 4096;
+  localparam int  LINK_DEPTH     = 8192;
   localparam int  FRAME_DEPTH    = 16;
   localparam int  SET_LENGTH     = 65;
   localparam int  LINE_GAP       = 16;
@@ -27,6 +27,8 @@ module wall_tb;
   localparam real RING_PERIOD    = 40.0;
   localparam real RING_PHASE     = 13.1;
   localparam real RESET_NS       = 200.0;
+  localparam int  RING_QUIET     = 3;
+  localparam int  PENDING_EDGES  = 4;
 
   localparam logic [1:0] KIND_WRITE = 2'd0;
   localparam logic [1:0] KIND_READ  = 2'd1;
@@ -36,8 +38,12 @@ module wall_tb;
   localparam logic [7:0] OP_WRITE     = 8'h00;
   localparam logic [7:0] OP_READ      = 8'h01;
   localparam logic [7:0] OP_REFUSED   = 8'h04;
+  localparam logic [7:0] CUT_LOST     = 8'h10;
+  localparam logic [7:0] CUT_PENDING  = 8'h20;
+  localparam logic [7:0] CUT_FLIGHT   = 8'h30;
   localparam logic [7:0] PHASE_SETUP  = 8'hFF;
   localparam logic [7:0] PHASE_BEFORE = 8'h80;
+  localparam logic [7:0] PHASE_AFTER  = 8'h40;
 
   localparam int EVENT_RESET   = 1;
   localparam int EVENT_RELEASE = 2;
@@ -112,6 +118,9 @@ module wall_tb;
   assign ring_valid[0] = master_valid;
   assign ring_data[0]  = master_data;
 
+  // Access taken by the core and its acknowledge not yet back, RTL only
+  wire [TILES-1:0] bridge_waiting;
+
   for (genvar t = 0; t < TILES; t++) begin : tile
     wire [7:0] scan_out;
 
@@ -151,6 +160,13 @@ module wall_tb;
       .scan_mode      (1'b0),
       .scan_out       (scan_out)
     );
+
+`ifdef WALL_RTL
+    assign bridge_waiting[t] = dut.u_ring_bridge.request & ~dut.u_ring_bridge.ack_sync &
+                               (dut.u_ring_bridge.core_busy | dut.u_ring_bridge.ack);
+`else
+    assign bridge_waiting[t] = 1'b0;
+`endif
   end
 
   // An unjoined receive port sees no word, and an unjoined send port is
@@ -175,27 +191,29 @@ module wall_tb;
   // Results
   // ----------------------------------------------------------------
 
-  localparam int CHECK_PIXELS    = 0;
-  localparam int CHECK_ALIGNMENT = 1;
-  localparam int CHECK_RING      = 2;
-  localparam int CHECK_LINKS     = 3;
-  localparam int CHECK_RESET     = 4;
-  localparam int CHECK_PORTS     = 5;
-  localparam int CHECK_ABANDON   = 6;
-  localparam int CHECKS          = 7;
+  localparam int CHECK_PIXELS     = 0;
+  localparam int CHECK_ALIGNMENT  = 1;
+  localparam int CHECK_RING       = 2;
+  localparam int CHECK_LINKS      = 3;
+  localparam int CHECK_RESET      = 4;
+  localparam int CHECK_PORTS      = 5;
+  localparam int CHECK_ABANDON    = 6;
+  localparam int CHECK_RING_RESET = 7;
+  localparam int CHECKS           = 8;
 
   int    passes    [CHECKS];
   int    failures  [CHECKS];
   string check_name [CHECKS];
 
   initial begin
-    check_name[CHECK_PIXELS]    = "pixels";
-    check_name[CHECK_ALIGNMENT] = "alignment";
-    check_name[CHECK_RING]      = "ring";
-    check_name[CHECK_LINKS]     = "links";
-    check_name[CHECK_RESET]     = "reset";
-    check_name[CHECK_PORTS]     = "ports";
-    check_name[CHECK_ABANDON]   = "abandon";
+    check_name[CHECK_PIXELS]     = "pixels";
+    check_name[CHECK_ALIGNMENT]  = "alignment";
+    check_name[CHECK_RING]       = "ring";
+    check_name[CHECK_LINKS]      = "links";
+    check_name[CHECK_RESET]      = "reset";
+    check_name[CHECK_PORTS]      = "ports";
+    check_name[CHECK_ABANDON]    = "abandon";
+    check_name[CHECK_RING_RESET] = "ringreset";
     for (int k = 0; k < CHECKS; k++) begin
       passes[k]   = 0;
       failures[k] = 0;
@@ -257,7 +275,7 @@ module wall_tb;
   int end_sets    [FRAME_DEPTH][PORTS];
   int frame_size  = 0;
   int reset_frame = -1;
-  int reset_tile  = -1;
+  int reset_tile  = 0;
 
   string case_dir = "tests/cases/wall";
 
@@ -337,10 +355,6 @@ module wall_tb;
       for (int p = 0; p < PORTS; p++) begin
         start_sets[f][p] = frame_mem[f][64 + 8 * p +: 8];
         end_sets[f][p]   = frame_mem[f][8 * p +: 8];
-      end
-      if (frame_event[f] == EVENT_RESET) begin
-        reset_frame = f;
-        reset_tile  = frame_tile[f];
       end
     end
     $display("Case %s: %0d frames, %0d pixels, %0d ring accesses, %0d link words", case_dir, frame_count,
@@ -590,6 +604,24 @@ module wall_tb;
     reset_before <= ~rst_core_n;
   end
 
+  // ring outputs low from the second ring edge of a ring reset
+  int ring_reset_edges = 0;
+
+  always @(posedge clk_ring) begin : ring_reset_ports
+    if (!rst_ring_n) begin
+      if (ring_reset_edges >= 1) begin
+        for (int t = 0; t < TILES; t++) begin
+          if (ring_valid[t + 1] !== 1'b0)
+            miss(CHECK_PORTS, $sformatf("tile %0d has ring_out_valid %b in ring reset", t, ring_valid[t + 1]));
+          else hit(CHECK_PORTS);
+        end
+      end
+      ring_reset_edges <= ring_reset_edges + 1;
+    end else begin
+      ring_reset_edges <= 0;
+    end
+  end
+
   // ----------------------------------------------------------------
   // Ring master
   // ----------------------------------------------------------------
@@ -599,8 +631,14 @@ module wall_tb;
   int          send_position = 0;
   bit          send_go       = 0;
 
-  always @(posedge clk_ring) begin : ring_sender
-    if (send_go && send_position < send_length) begin
+  // The master is reset with the ring.
+  always @(posedge clk_ring or negedge rst_ring_n) begin : ring_sender
+    if (!rst_ring_n) begin
+      master_valid  <= 1'b0;
+      master_data   <= 16'h0;
+      send_go       <= 0;
+      send_position <= 0;
+    end else if (send_go && send_position < send_length) begin
       master_valid  <= 1'b1;
       master_data   <= send_flit[send_position];
       send_position <= send_position + 1;
@@ -618,12 +656,18 @@ module wall_tb;
   int          packet_length = 0;
   int          collect       = 0;
   int          packets       = 0;
+  bit          awaiting      = 0;
 
-  always @(posedge clk_ring) begin : ring_receiver
-    if (ring_valid[TILES] === 1'b1) begin
+  always @(posedge clk_ring or negedge rst_ring_n) begin : ring_receiver
+    if (!rst_ring_n) begin
+      collect <= 0;
+    end else if (ring_valid[TILES] === 1'b1) begin
       if (collect < 4) packet_flit[collect] <= ring_data[TILES];
       collect <= collect + 1;
     end else if (collect != 0) begin
+      if (!awaiting)
+        miss(CHECK_RING, $sformatf("packet of %0d flits with header %04h came back with no access outstanding",
+                                   collect, packet_flit[0]));
       packet_length <= collect;
       packets       <= packets + 1;
       collect       <= 0;
@@ -646,12 +690,14 @@ module wall_tb;
     send_flit[2] = data;
     send_length  = (kind == KIND_WRITE) ? 3 : 2;
     send_go      = 1;
+    awaiting     = 1;
     waited = 0;
     while (packets == seen) begin
       @(posedge clk_ring);
       waited++;
       if (waited > ACCESS_TIMEOUT) stop($sformatf("no response to %s", what));
     end
+    awaiting = 0;
     if (packet_length != 2 || packet_flit[0][15] !== 1'b1 || packet_flit[0][13:10] != 4'd0 ||
         packet_flit[0][9:0] != ring_tag)
       miss(CHECK_RING, $sformatf("response %04h of %0d flits to %s, tag %0d", packet_flit[0], packet_length, what,
@@ -661,8 +707,102 @@ module wall_tb;
     ring_tag   = ring_tag + 10'd1;
   endtask
 
+  // ----------------------------------------------------------------
+  // Ring reset around one access
+  // ----------------------------------------------------------------
+
+  // The reset is asserted 1 ns after the ring edge that shows its trigger:
+  // the request offered to its tile (lost), PENDING_EDGES edges after the
+  // tile took the request's last flit (pending in its core), or the
+  // response offered to the next tile (in flight). No response may come.
+  task automatic ring_cut(input int i, input string what);
+    logic [7:0]  how;
+    int          t;
+    int          port;
+    int          waited;
+    int          f;
+    int          start_index [TILES];
+    bit          seen;
+    bit          running;
+    bit          waiting;
+    string       moved;
+    string       landing;
+    longint      cut_at;
+    how  = ring_mem[i][55:48] & 8'hF0;
+    t    = ring_mem[i][39:32];
+    port = (how == CUT_FLIGHT) ? t + 1 : t;
+    if ((how == CUT_LOST && t == 0) || (how == CUT_FLIGHT && t == TILES - 1) ||
+        !(how == CUT_LOST || how == CUT_PENDING || how == CUT_FLIGHT))
+      stop($sformatf("%s: no ring reset of kind %02h fits tile %0d", what, how, t));
+
+    while (send_go) @(posedge clk_ring);
+    send_flit[0] = {ring_mem[i][48] ? KIND_READ : KIND_WRITE, 4'(t), ring_tag};
+    send_flit[1] = ring_mem[i][31:16];
+    send_flit[2] = ring_mem[i][15:0];
+    send_length  = ring_mem[i][48] ? 2 : 3;
+    send_go      = 1;
+
+    waited = 0;
+    seen   = 0;
+    forever begin
+      @(posedge clk_ring);
+      #(1.0);
+      waited++;
+      if (waited > ACCESS_TIMEOUT) stop($sformatf("%s: the ring reset found no trigger", what));
+      if (how == CUT_LOST && ring_valid[port] === 1'b1) break;
+      if (how == CUT_FLIGHT && ring_valid[port] === 1'b1 && ring_data[port][15] === 1'b1) break;
+      if (how == CUT_PENDING) begin
+        if (ring_valid[port] === 1'b1) seen = 1;
+        else if (seen) break;
+      end
+    end
+    if (how == CUT_PENDING) begin
+      repeat (PENDING_EDGES) @(posedge clk_ring);
+      #(1.0);
+    end
+
+    cut_at  = cycle;
+    waiting = bridge_waiting[t];
+    f       = frame_open;
+    for (int k = 0; k < TILES; k++) start_index[k] = source_index[k];
+    rst_ring_n = 1'b0;
+    #(RESET_NS);
+    rst_ring_n = 1'b1;
+
+    // The next flit is offered 159 ns after the release, just past the
+    // 120 ns in which the ring may still lose it.
+    repeat (RING_QUIET) @(posedge clk_ring);
+    #(1.0);
+    ring_tag = ring_tag + 10'd1;
+
+    // video of every running tile moved across the reset
+    running = 1;
+    moved   = "";
+    for (int k = 0; k < TILES; k++) begin
+      if (frame_mask[f][k] && rst_core_n[k]) begin
+        if (source_index[k] == start_index[k]) running = 0;
+        moved = {moved, $sformatf(" %0d", source_index[k] - start_index[k])};
+      end
+    end
+    case (how)
+      CUT_LOST:    landing = "lost on its way";
+      CUT_PENDING: landing = "pending in its core";
+      default:     landing = "with its response on the ring";
+    endcase
+    $display("Ring reset at cycle %0d in frame %0d, %s %s, pixels taken meanwhile by the running tiles:%s", cut_at,
+             f, what, landing, moved);
+    if (!running) miss(CHECK_RING_RESET, $sformatf("%s: video stopped across the ring reset", what));
+`ifdef WALL_RTL
+    else if (how == CUT_PENDING && !waiting)
+      miss(CHECK_RING_RESET, $sformatf("%s: the ring reset did not land while the access was pending in the core", what));
+`endif
+    else hit(CHECK_RING_RESET);
+  endtask
+
   // A tile whose core has just left reset may refuse with error 1, and a
   // table access with error 2, so both are tried again.
+  int retries [2] = '{0, 0};
+
   task automatic ring_entry(input int i);
     logic [7:0]  op;
     logic [7:0]  phase;
@@ -679,13 +819,19 @@ module wall_tb;
     t       = ring_mem[i][39:32];
     address = ring_mem[i][31:16];
     data    = ring_mem[i][15:0];
-    if (op == OP_WRITE) verb = "write to";
+    if (op == OP_WRITE || (op[7:4] != 4'h0 && op[0] == 1'b0)) verb = "write to";
     else verb = "read of";
     what = $sformatf("entry %0d (phase %02h), tile %0d %s %04h", i, phase, t, verb, address);
+    if (op[7:4] != 4'h0) begin
+      ring_cut(i, what);
+      return;
+    end
     tries = 0;
     forever begin
       ring_access(t, (op == OP_WRITE) ? KIND_WRITE : KIND_READ, address, data, reply_kind, reply_data);
       if (op == OP_REFUSED || reply_kind != KIND_ERROR || reply_data == 16'd3 || tries >= REFUSED_TRIES) break;
+      if (reply_data == 16'd1) retries[0]++;
+      else retries[1]++;
       tries++;
     end
     if (op == OP_REFUSED) begin
@@ -700,10 +846,21 @@ module wall_tb;
     end
   endtask
 
-  task automatic ring_phase(input logic [7:0] phase);
+  // A bad input skips the register writes of one tile as it rejoins.
+  int skip_rejoin_tile = -1;
+
+  task automatic ring_phase(input logic [7:0] phase, input bit skip_writes = 0);
     for (int i = 0; i < ring_count; i++)
-      if (ring_mem[i][47:40] == phase) ring_entry(i);
+      if (ring_mem[i][47:40] == phase && !(skip_writes && ring_mem[i][55:48] == OP_WRITE)) ring_entry(i);
   endtask
+
+  function automatic int phase_size(input logic [7:0] phase);
+    int size;
+    size = 0;
+    for (int i = 0; i < ring_count; i++)
+      if (ring_mem[i][47:40] == phase) size++;
+    return size;
+  endfunction
 
   // ----------------------------------------------------------------
   // Core reset in mid-frame and mid-set
@@ -763,17 +920,36 @@ module wall_tb;
     while (sink_index[t] < expect_end[t] && expect_mem[sink_index[t]][39:32] <= f) sink_index[t]++;
   endtask
 
+  function automatic bit has_neighbour(input int t, input int side);
+    return side == 0 ? t > 0 : t < TILES - 1;
+  endfunction
+
+  // send port of the neighbour on one side that feeds tile t
+  function automatic int send_into(input int t, input int side);
+    return side == 0 ? 2 * (t - 1) + 1 : 2 * (t + 1);
+  endfunction
+
   task automatic report_cut();
     string  detail;
     bit     good;
-    int     west;
-    int     east;
-    west = 2 * reset_tile;
-    east = 2 * reset_tile + 1;
-    good = mid_set(west) && mid_set(east) && mid_set(2 * (reset_tile - 1) + 1) && mid_set(2 * (reset_tile + 1));
-    detail = $sformatf("tile %0d reset at cycle %0d after %0d of %0d pixels of frame %0d, its sends at %0d and %0d words, the sends into it at %0d and %0d words",
-                       reset_tile, cut_cycle, cut_pixels, frame_size, reset_frame, cut_sent[west], cut_sent[east],
-                       cut_sent[2 * (reset_tile - 1) + 1], cut_sent[2 * (reset_tile + 1)]);
+    int     count;
+    int     own   [2];
+    int     into  [2];
+    good  = 1;
+    count = 0;
+    for (int side = 0; side < 2; side++) begin
+      if (has_neighbour(reset_tile, side)) begin
+        good = good && mid_set(2 * reset_tile + side) && mid_set(send_into(reset_tile, side));
+        own[count]  = cut_sent[2 * reset_tile + side];
+        into[count] = cut_sent[send_into(reset_tile, side)];
+        count++;
+      end
+    end
+    if (count == 1) detail = $sformatf("its send at %0d words, the send into it at %0d words", own[0], into[0]);
+    else detail = $sformatf("its sends at %0d and %0d words, the sends into it at %0d and %0d words", own[0], own[1],
+                            into[0], into[1]);
+    detail = $sformatf("tile %0d reset at cycle %0d after %0d of %0d pixels of frame %0d, %s", reset_tile, cut_cycle,
+                       cut_pixels, frame_size, reset_frame, detail);
     if (!good) stop({"the reset did not land in mid-set: ", detail});
     else if (cut_pixels == 0 || cut_pixels >= frame_size) stop({"the reset did not land in mid-frame: ", detail});
     else $display("Reset %s", detail);
@@ -833,6 +1009,7 @@ module wall_tb;
     int total_failed;
     total_passed = 0;
     total_failed = bench_failed;
+    $display("Ring accesses repeated: %0d after error 1, %0d after error 2", retries[0], retries[1]);
     for (int k = 0; k < CHECKS; k++) begin
       if (failures[k] == 0 && passes[k] > 0) begin
         $display("PASS %-9s %0d compared", check_name[k], passes[k]);
@@ -848,7 +1025,9 @@ module wall_tb;
 
   initial begin : main
     longint start_cycle;
+    bit     held;
     void'($value$plusargs("case_dir=%s", case_dir));
+    void'($value$plusargs("skip_rejoin_writes=%d", skip_rejoin_tile));
     load_case();
     for (int t = 0; t < TILES; t++) begin
       source_index[t] = pixel_first[t];
@@ -876,34 +1055,51 @@ module wall_tb;
       // reset tile back once the others have built and traded their sets
       if (frame_event[f] == EVENT_RELEASE) begin
         while (!sets_reached(f, 0, frame_tile[f])) @(posedge clk_core);
-        if (stall_seen[frame_tile[f] - 1] && stall_seen[frame_tile[f] + 1]) hit(CHECK_RESET);
+        held = 1;
+        for (int side = 0; side < 2; side++)
+          if (has_neighbour(frame_tile[f], side) && !stall_seen[frame_tile[f] + 2 * side - 1]) held = 0;
+        if (held) hit(CHECK_RESET);
         else miss(CHECK_RESET, $sformatf("the neighbours of tile %0d started frame %0d without a send held by it",
                                          frame_tile[f], f - 1));
         skip_frames(frame_tile[f], f - 1);
-        for (int p = 2 * frame_tile[f]; p <= 2 * frame_tile[f] + 1; p++) begin
-          stray_watch[p] = 1;
-          stray_words[p] = 0;
+        for (int side = 0; side < 2; side++) begin
+          if (has_neighbour(frame_tile[f], side)) begin
+            stray_watch[2 * frame_tile[f] + side] = 1;
+            stray_words[2 * frame_tile[f] + side] = 0;
+          end
         end
         @(posedge clk_core);
         #(1.0);
         rst_core_n[frame_tile[f]] = 1'b1;
         holding[frame_tile[f]] = 0;
         repeat (10) @(posedge clk_ring);
-        ring_phase(PHASE_BEFORE | 8'(f));
+        ring_phase(PHASE_BEFORE | 8'(f), frame_tile[f] == skip_rejoin_tile);
       end
       while (!sets_reached(f, 0, -1)) @(posedge clk_core);
-      if (frame_event[f] == EVENT_RESET) cut_armed = 1;
+      if (frame_event[f] == EVENT_RESET) begin
+        reset_frame = f;
+        reset_tile  = frame_tile[f];
+        cut_done    = 0;
+        for (int t = 0; t < TILES; t++) stall_seen[t] = 0;
+        cut_armed = 1;
+      end
       frame_open = f;
       $display("Frame %0d opened at cycle %0d", f, cycle);
       $fflush;
       wait_sof(f);
       ring_phase(8'(f));
-      ring_frames = f + 1;
       if (frame_event[f] == EVENT_RESET) begin
         while (!cut_done) @(posedge clk_core);
         report_cut();
         hit(CHECK_RESET);
       end
+
+      // reads once the sets that arrive inside the frame are in
+      if (phase_size(PHASE_AFTER | 8'(f)) > 0) begin
+        while (!sets_reached(f, 1, -1)) @(posedge clk_core);
+        ring_phase(PHASE_AFTER | 8'(f));
+      end
+      ring_frames = f + 1;
     end
 
     for (int t = 0; t < TILES; t++)
