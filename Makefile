@@ -346,6 +346,13 @@ ci:
 	$(MAKE) test-fourstate-check
 	$(MAKE) check-wall-fix
 	$(MAKE) test-wall-check
+	$(MAKE) test-link-abandon-check
+	$(MAKE) check-wall-b1
+	$(MAKE) check-wall-b1-flag
+	$(MAKE) test-wall-reset-check
+	$(MAKE) check-b1-views
+	$(MAKE) test-b1-views-check
+	$(MAKE) test-signoff-verdict-check
 	$(MAKE) function
 	$(MAKE) place
 	$(MAKE) check-reserved
@@ -380,24 +387,72 @@ OWN_CHECKS    = check-model check-fourstate check-fourstate-synth check-reserved
 # the committed ones with them, so they extract the database themselves.
 # Revision B0's two variants follow on A0's final database
 # (signoff-b0 in eco/b0_layout.mk).
-.PHONY: signoff signoff-a0
+.PHONY: signoff signoff-a0 signoff-b0-part signoff-b1-part signoff-bad-inputs test-signoff-verdict-check
+SIGNOFF_FAILURES = build/signoff_failures.txt
+SIGNOFF_LISTED  ?= signoff/pending
+SIGNOFF_NAMES    = avezzano_tmo avezzano_tmo_b0 avezzano_tmo_b0_flag avezzano_tmo_b1 avezzano_tmo_b1_flag
+
+# Each failing step is written to the failures file as its revision and
+# name. A part that failed without naming a step is written as a whole,
+# which no row can list. B1 runs beside B0, and each B1 variant's layout
+# waits for a fresh final database of its B0 variant.
 signoff:
-	status=0; \
-	$(MAKE) signoff-a0 || status=1; \
-	$(MAKE) signoff-b0 || status=1; \
-	exit $$status
+	mkdir -p build
+	rm -f $(SIGNOFF_FAILURES)
+	$(MAKE) signoff-a0 || { grep -qs '^a0 ' $(SIGNOFF_FAILURES) || echo "a0 signoff-a0" >> $(SIGNOFF_FAILURES); }
+	touch $(B1_WAIT_STAMP)
+	$(MAKE) -j 3 --output-sync=target signoff-b0-part signoff-b1-part signoff-bad-inputs B1_WAIT=1
+	python3 scripts/signoff_verdict.py --failures $(SIGNOFF_FAILURES) --listed $(SIGNOFF_LISTED) \
+	  --reports build/signoff $(SIGNOFF_NAMES)
+
+signoff-b0-part:
+	$(MAKE) signoff-b0 || { grep -qs '^b0' $(SIGNOFF_FAILURES) || echo "b0 signoff-b0" >> $(SIGNOFF_FAILURES); }
+
+signoff-b1-part:
+	$(MAKE) signoff-b1 || { grep -qs '^b1' $(SIGNOFF_FAILURES) || echo "b1 signoff-b1" >> $(SIGNOFF_FAILURES); }
+
+# The bad inputs of the own checks that need A0's final database and its
+# sign-off extraction
+SIGNOFF_BAD_INPUTS = test-clock-check test-idle-power-check test-topmetal2-check test-base-layers-check \
+                     test-eco-gates-check test-spares-b0-check
+
+signoff-bad-inputs:
+	for target in $(SIGNOFF_BAD_INPUTS); do \
+	  $(MAKE) $$target POWER_ODB=$(FINAL) POWER_DIR=build/power_bad || echo "a0 $$target" >> $(SIGNOFF_FAILURES); \
+	done
 
 signoff-a0:
 	$(MAKE) eco
 	status=0; \
-	$(MAKE) handoff HANDOFF_SPEF_DIR= || status=1; \
-	signoff run signoff/avezzano_tmo.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) handoff HANDOFF_SPEF_DIR= || { echo "a0 handoff" >> $(SIGNOFF_FAILURES); status=1; }; \
+	signoff run signoff/avezzano_tmo.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || \
+	  { echo "a0 signoff" >> $(SIGNOFF_FAILURES); status=1; }; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check PLACED=$(FINAL) CLOCK_ODB=$(FINAL) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	    SPARES_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	    POWER_ODB=$(FINAL) TOPMETAL2_GDS=$(ECO_RESULTS)/6_final.gds || { echo "FAIL  $$check"; status=1; }; \
+	    POWER_ODB=$(FINAL) TOPMETAL2_GDS=$(ECO_RESULTS)/6_final.gds || \
+	    { echo "FAIL  $$check"; echo "a0 $$check" >> $(SIGNOFF_FAILURES); status=1; }; \
 	done; \
 	exit $$status
+
+# Sign-off verdicts all PASS with the listed A0 wall runs failing must
+# pass, and an own check of B1 failing beside them must not.
+VERDICT_CASE = build/verdict_case
+
+test-signoff-verdict-check:
+	rm -rf $(VERDICT_CASE)
+	for name in $(SIGNOFF_NAMES); do \
+	  mkdir -p $(VERDICT_CASE)/reports/$$name && echo '{"verdict": "PASS"}' > $(VERDICT_CASE)/reports/$$name/report.json; \
+	done
+	printf 'a0 check-wall\na0 check-wall-netlist\n' > $(VERDICT_CASE)/failures_listed.txt
+	python3 scripts/signoff_verdict.py --failures $(VERDICT_CASE)/failures_listed.txt --listed $(SIGNOFF_LISTED) \
+	  --reports $(VERDICT_CASE)/reports $(SIGNOFF_NAMES) > $(VERDICT_CASE)/listed.log
+	grep -q "^LISTED  a0 check-wall: R24" $(VERDICT_CASE)/listed.log
+	printf 'a0 check-wall\na0 check-wall-netlist\nb1 check-wall-b1\n' > $(VERDICT_CASE)/failures_unlisted.txt
+	! python3 scripts/signoff_verdict.py --failures $(VERDICT_CASE)/failures_unlisted.txt --listed $(SIGNOFF_LISTED) \
+	  --reports $(VERDICT_CASE)/reports $(SIGNOFF_NAMES) > $(VERDICT_CASE)/unlisted.log
+	grep -q "^FAIL  b1 check-wall-b1: failed and not listed" $(VERDICT_CASE)/unlisted.log
+	@echo "cases: 2 passed, 0 failed"
 
 clean:
 	rm -rf $(WORK_HOME)
@@ -410,3 +465,7 @@ include flow/handoff.mk
 include eco/b0.mk
 include eco/b0_layout.mk
 include eco/checks.mk
+include eco/b1.mk
+include eco/b1_layout.mk
+include eco/b1_tests.mk
+include tests/wall/wall.mk

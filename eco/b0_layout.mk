@@ -47,7 +47,7 @@ B0_OWN_CHECKS    = check-eco-gates check-base-layers check-spares-b0 check-clock
 # printed once it ends.
 signoff-b0:
 	status=0; \
-	$(MAKE) b0-synth || status=1; \
+	$(MAKE) b0-synth || { echo "b0 b0-synth" >> $(SIGNOFF_FAILURES); status=1; }; \
 	$(MAKE) -j 2 -k --output-sync=target $(addprefix signoff-b0-,$(B0_VARIANTS)) || status=1; \
 	exit $$status
 
@@ -61,11 +61,11 @@ B0_SIGNOFF_OUT = build/signoff/avezzano_tmo_$(B0_VARIANT)
 
 signoff-b0-variant:
 	status=0; \
-	$(MAKE) b0-layout || { echo "FAIL  b0-layout $(B0_VARIANT)"; exit 1; }; \
+	$(MAKE) b0-layout || { echo "FAIL  b0-layout $(B0_VARIANT)"; echo "$(B0_VARIANT) b0-layout" >> $(SIGNOFF_FAILURES); exit 1; }; \
 	$(MAKE) handoff HANDOFF_VARIANT=$(B0_VARIANT) HANDOFF_ODB=$(B0_ODB_OUT) HANDOFF_SPEF_DIR= \
-	  HANDOFF_ECO=flow/scripts/b0_eco.tcl || status=1; \
+	  HANDOFF_ECO=flow/scripts/b0_eco.tcl || { echo "$(B0_VARIANT) handoff" >> $(SIGNOFF_FAILURES); status=1; }; \
 	signoff run signoff/avezzano_tmo_$(B0_VARIANT).toml -j $(SIGNOFF_CORES) --out $(B0_SIGNOFF_OUT) \
-	  $(B0_SIGNOFF_ARGS) || status=1; \
+	  $(B0_SIGNOFF_ARGS) || { echo "$(B0_VARIANT) signoff" >> $(SIGNOFF_FAILURES); status=1; }; \
 	for check in $(B0_OWN_CHECKS); do \
 	  $(MAKE) $$check B0_ODB=$(B0_ODB_OUT) B0_GDS=$(B0_ODB_OUT:.odb=.gds) \
 	    B0_SPEF=$(B0_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
@@ -73,6 +73,6 @@ signoff-b0-variant:
 	    CLOCK_SPEF=$(B0_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	    SCAN_DIR=build/scan_$(B0_VARIANT) POWER_ODB=$(B0_ODB_OUT) POWER_DIR=build/power_$(B0_VARIANT) \
 	    POWER_PARASITICS=$(B0_SIGNOFF_OUT)/parasitics TOPMETAL2_GDS=$(B0_ODB_OUT:.odb=.gds) \
-	    || { echo "FAIL  $$check $(B0_VARIANT)"; status=1; }; \
+	    || { echo "FAIL  $$check $(B0_VARIANT)"; echo "$(B0_VARIANT) $$check" >> $(SIGNOFF_FAILURES); status=1; }; \
 	done; \
 	exit $$status

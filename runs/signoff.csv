@@ -47,3 +47,35 @@ avezzano_tmo_b0_flag,setup_slack_ns,0.090232
 avezzano_tmo_b0_flag,synth_cells,102966
 avezzano_tmo_b0_flag,timed_endpoints,29726
 avezzano_tmo_b0_flag,wire_length_um,3.68262e+06
+avezzano_tmo_b1,bench_cycles,412423
+avezzano_tmo_b1,bench_latency_cycles,20
+avezzano_tmo_b1,bench_pixels_per_cycle,1
+avezzano_tmo_b1,cell_area_um2,986036
+avezzano_tmo_b1,core_area_um2,3.28013e+06
+avezzano_tmo_b1,die_area_um2,3.36139e+06
+avezzano_tmo_b1,excepted_endpoints,2324
+avezzano_tmo_b1,exceptions,15
+avezzano_tmo_b1,hold_slack_ns,0.046126
+avezzano_tmo_b1,max_delays_ns,47.518
+avezzano_tmo_b1,period_ns,7.518
+avezzano_tmo_b1,power_mw,20.5443
+avezzano_tmo_b1,setup_slack_ns,0.0903
+avezzano_tmo_b1,synth_cells,103003
+avezzano_tmo_b1,timed_endpoints,29728
+avezzano_tmo_b1,wire_length_um,3.69128e+06
+avezzano_tmo_b1_flag,bench_cycles,412423
+avezzano_tmo_b1_flag,bench_latency_cycles,20
+avezzano_tmo_b1_flag,bench_pixels_per_cycle,1
+avezzano_tmo_b1_flag,cell_area_um2,986036
+avezzano_tmo_b1_flag,core_area_um2,3.28013e+06
+avezzano_tmo_b1_flag,die_area_um2,3.36139e+06
+avezzano_tmo_b1_flag,excepted_endpoints,2324
+avezzano_tmo_b1_flag,exceptions,15
+avezzano_tmo_b1_flag,hold_slack_ns,0.046127
+avezzano_tmo_b1_flag,max_delays_ns,47.518
+avezzano_tmo_b1_flag,period_ns,7.518
+avezzano_tmo_b1_flag,power_mw,20.5422
+avezzano_tmo_b1_flag,setup_slack_ns,0.090345
+avezzano_tmo_b1_flag,synth_cells,103056
+avezzano_tmo_b1_flag,timed_endpoints,29726
+avezzano_tmo_b1_flag,wire_length_um,3.6834e+06

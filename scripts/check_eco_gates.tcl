@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# check_eco_gates.tcl    Gates of each B0 change against A0
+# check_eco_gates.tcl    Gates of each metal change against its base
 # ----------------------------------------------------------------
 
 set passed 0
@@ -280,15 +280,19 @@ foreach gate [dict keys $gates] {
   }
 }
 
+# A later revision is compared with the one that it is laid out on, so
+# every spare that it puts to use belongs to its one change.
 set changes_of {}
 foreach gate [dict keys $gates] {
   set group [group_of $gate]
-  if {[dict exists $group_change $group]} {
+  if {[info exists ::env(ECO_CHANGE)]} {
+    dict lappend changes_of [cluster_of $gate] $::env(ECO_CHANGE)
+  } elseif {[dict exists $group_change $group]} {
     dict lappend changes_of [cluster_of $gate] [dict get $group_change $group]
   }
 }
 
-set per_change {1 {} 2 {}}
+set per_change [expr {[info exists ::env(ECO_CHANGE)] ? [list $::env(ECO_CHANGE) {}] : {1 {} 2 {}}}]
 set unattributed {}
 set mixed {}
 foreach gate [lsort [dict keys $gates]] {
@@ -312,6 +316,7 @@ foreach gate [lsort [dict keys $gates]] {
 result [expr {![llength $unattributed] && ![llength $mixed]}] "change attribution" [expr {
   [llength $unattributed] || [llength $mixed] ?
   "[llength $unattributed] used spares wired to no dedicated group ([listing $unattributed]), [llength $mixed] wired to both ([listing $mixed])" :
+  [info exists ::env(ECO_CHANGE)] ? "[dict size $gates] used spares since the base, all of change $::env(ECO_CHANGE)" :
   "[dict size $gates] used spares, each wired to the dedicated group of one change"}]
 result [expr {![llength $foreign]}] "non-spare gates" [expr {[llength $foreign] ?
   "[llength $foreign] inputs rewired without a spare driver: [listing $foreign]" :

@@ -61,10 +61,25 @@ proc mark {x y} {
     dict set ::marks [expr {$y * $::width + $x}] 1
   }
 }
+# With a base database given, only the spares put to use since it are drawn
 set used 0
+set wired_before {}
+if {[info exists ::env(LAYOUT_SPARES_BASE)]} {
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $::env(LAYOUT_SPARES_BASE)
+  foreach inst [[[$base_db getChip] getBlock] getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set wired_before [$inst getName] 1
+      }
+    }
+  }
+}
 if {[info exists ::env(LAYOUT_SPARES)] && $::env(LAYOUT_SPARES) eq "1"} {
   foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]] || [string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    if {[dict exists $wired_before [$inst getName]]} continue
     set loads {}
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
