@@ -223,7 +223,37 @@ of four tiles are described in the Avezzano-TMO Test Plan, sections 6 and 7.
 +------+--------------------------------+----------+--------------------------------+--------------------------------------+
 
 
-4 Open Items
+4 Findings of Revision B1
+=========================
+
+The layout of revision B1 and the wider wall runs made for it found the
+cases below. R24 is carried into B1 as change 3.
+
++------+--------------------------------+----------+--------------------------------+--------------------------------------+
+| ID   | Failing case                   | Severity | Fix                            | Covered by                           |
++======+================================+==========+================================+======================================+
+| R26  | The single-tile testbench did  | Minor    | The B1 testbench holds each    | ``+test=exchange`` of B1, which A0   |
+|      | not show R24, because its      |          | send ready low across a build  | and both B0 variants fail. ``make    |
+|      | neighbour never held its ready |          | and checks the words after the | test-link-abandon-check`` in ``make  |
+|      | low across a build of the      |          | release.                       | ci``.                                |
+|      | tile.                          |          |                                |                                      |
++------+--------------------------------+----------+--------------------------------+--------------------------------------+
+| R27  | A ring reset in the one or two | Minor    | None in the design. The        | Open. The wall resets the ring four  |
+|      | ring cycles after a node takes |          | Avezzano-TMO Interface,        | ring edges after the last flit.      |
+|      | a request and before its core  |          | section 5.2, does not tell     |                                      |
+|      | does loses the access, where   |          | this window apart from an      |                                      |
+|      | the interface describes only   |          | access pending in the core.    |                                      |
+|      | an access pending in the core. |          |                                |                                      |
++------+--------------------------------+----------+--------------------------------+--------------------------------------+
+| R28  | The wall on b1's final netlist | Minor    | None yet. The wall passes.     | Open. Avezzano-TMO Test Plan,        |
+|      | took 248,060 setup cycles      |          |                                | section 7.4.                         |
+|      | against 237,360 on b1's RTL,   |          |                                |                                      |
+|      | while A0's netlist and RTL     |          |                                |                                      |
+|      | matched. The cause is not      |          |                                |                                      |
+|      | known.                         |          |                                |                                      |
++------+--------------------------------+----------+--------------------------------+--------------------------------------+
+
+5 Open Items
 ============
 
 R24 is open. Revision A0 and both variants of B0 carry the link fault, and

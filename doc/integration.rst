@@ -237,8 +237,8 @@ the port. The receiver discards it, because no set is open. The build
 whose header never left takes no set number, so from then on the set
 numbers on that link, and LINK_WEST and LINK_EAST of the tile that was
 reset, read one lower than the Avezzano-TMO Block Specification, section
-6.2, gives. The curves and the pixels are not affected. The fix, change 3
-in section 9, waits for a later respin.
+6.2, gives. The curves and the pixels are not affected. Revision B1 carries
+the fix, change 3 in section 9.
 
 8 Scan Ports
 ============
@@ -254,14 +254,14 @@ the one for test generation. After stitching, chains 0 to 5 hold 705
 flip-flops each, chain 6 holds 700 and chain 7 holds 114 (run r30, scan
 shift simulation of the final netlist).
 
-9 Revision B0
-=============
+9 Revisions B0 and B1
+=====================
 
-A0 ships without two changes, which belong to revision B0. B0 is a
-metal-only change of A0's routed database that uses spare cells alone and
-adds no port and no cell, so its outline and pins are those of A0. Its views
-are written from its own database in the same way. The changes are listed
-below.
+A0 ships without two changes, which belong to revision B0, and B0 without
+a third, which belongs to revision B1. Each is a metal-only change of the
+routed database before it that uses spare cells alone and adds no port and
+no cell, so its outline and pins are those of A0. Its views are written from
+its own database in the same way. The changes are listed below.
 
 =================  ============================================================  ==============================
 Change             Effect                                                        Status
@@ -271,8 +271,8 @@ Change             Effect                                                       
 2 Late-set flag    STATUS bit 15 becomes a sticky flag, readable over the ring,  In both variants
                    set when a neighbour's edge curves arrive after the next
                    frame has started
-3 Link abandon     A new build or a disable also clears the send skid buffer,    In neither variant; for a
-                   so that an abandoned set leaves no data word behind           later respin
+3 Link abandon     A new build or a disable also clears the send skid buffer,    In both variants of B1
+                   so that an abandoned set leaves no data word behind
 =================  ============================================================  ==============================
 
 In A0 the overlay bit is stored and readable without effect (Avezzano-TMO
@@ -283,15 +283,36 @@ come. Each variant's reviewable views are committed under
 ``views/avezzano_tmo-b0/`` and ``views/avezzano_tmo-b0_flag/``, and its
 sign-off compares them with each rebuild.
 
-Change 3 is written as a patch of the RTL but not laid out. Read on the
-final netlist of run r30, it takes five spare gates (four NAND2 and one
-inverter) and moves two inputs, within the limit of 30 gates for a change.
-Its timing has not been checked.
+B1 is laid out on each B0 variant, ``b1`` on ``b0`` and ``b1_flag`` on
+``b0_flag``, so that the integrator's choice on change 1 carries over. Change
+3 takes two spare muxes and moves two inputs, one of each on each link
+(Avezzano-TMO Block Specification, section 9.5), and its views are committed
+under ``views/avezzano_tmo-b1/`` and ``views/avezzano_tmo-b1_flag/``. The
+table below gives the revision that a chip takes and the views that it is
+timed with.
 
-The pin table and the abstract of both variants equal A0's. The clock tree
+=============================  ==========  ====================================  ==============================
+Chip                           Revision    Timing models and constraints         Carries
+=============================  ==========  ====================================  ==============================
+Overlay skip approved          b1          ``views/avezzano_tmo-b1/``            Changes 1, 2 and 3
+Overlay skip not approved      b1_flag     ``views/avezzano_tmo-b1_flag/``       Changes 2 and 3
+=============================  ==========  ====================================  ==============================
+
+A0 and both B0 variants stay released as they are and still carry the link
+fault of section 7. A chip built with one of them must hold no tile in core
+reset across a build of its neighbours, or must read LINK_WEST and LINK_EAST
+knowing that they can lag by one set. B1 changes the routing of a few B0
+nets. Of the B0 nets that it does not rewire, the detailed router routes one
+again beside the new wires and 41 others, mainly of the clock tree, that it
+also routes again when the B0 database is routed with no change at all
+(trial run r32). The clock buffers and their placement are those of A0.
+
+The pin table and the abstract of every B0 and B1 variant equal A0's. The clock tree
 is A0's: the sign-off's frozen check compares it with A0's database, and the
 block's clock check reads the same insertion delay (2.691 ns) and skew
-(0.533 ns) on ``clk_core`` at the slow corner (runs r29 and r30). The timing models
+(0.533 ns) on ``clk_core`` at the slow corner in B0 (runs r29 and r30), and
+2.689 ns and 0.532 ns in both B1 variants (run r32), where some clock nets
+are routed again. The timing models
 differ from A0's by at most 18 ps at the slow corner and 5 ps at the fast
 corner, from the changed routing's parasitics, so a chip timed with A0's
 models is re-timed with those of the variant that it takes.

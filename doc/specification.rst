@@ -641,8 +641,8 @@ its insertion delay at or below 3.0 ns and its skew at or below 0.6 ns at the
 slow corner, with maximum wire parasitics, over every register and SRAM
 clock pin.
 
-9 Test, Spare Cells and Revision B0
-===================================
+9 Test, Spare Cells and Revisions B0 and B1
+===========================================
 
 9.1 Scan
 --------
@@ -710,13 +710,17 @@ settings. Change 2 also forms a variant of its own, so that B0 can be built
 without change 1 while the integrator's approval is pending. The variants are
 listed below.
 
-=========  ===================================================  ===============
+=========  ===================================================  =================
 Variant    Patches in ``eco/``                                  Copy
-=========  ===================================================  ===============
+=========  ===================================================  =================
 b0         ``overlay_skip``, ``overlay_skip_test``,             ``build/b0``
            ``late_set``, ``late_set_test``
 b0_flag    ``late_set``, ``late_set_test``                      ``build/b0_flag``
-=========  ===================================================  ===============
+b1         Those of b0, then ``link_abandon``,                  ``build/b1``
+           ``link_abandon_test`` (section 9.5)
+b1_flag    Those of b0_flag, then ``link_abandon``,             ``build/b1_flag``
+           ``link_abandon_test`` (section 9.5)
+=========  ===================================================  =================
 
 In change 1 the tally stage's window ID selects the window's active overlay
 bit, which is registered in ``count_skip`` on the statistics unit clock beside
@@ -877,6 +881,58 @@ Run                                    Variants    Content
 The B0 cases are written by ``eco/gen_b0_cases.py`` with the model of the b0
 copy, and ``make b0-check-cases`` compares them, and the A0 cases that B0
 leaves unchanged, with fresh runs of the generators.
+
+9.5 Revision B1
+---------------
+
+Revision B1 is a metal-only change of B0's routed databases, under the same
+rules as B0 (section 9.3). It takes only spare cells that B0 left free and
+keeps every cell and connection of B0's changes. It carries change 3 below
+on both links, and it is built in two variants, one on each B0 variant.
+
+=================  ============================================================  =====  =====
+Change             Implementation in B1                                          Cells  Limit
+=================  ============================================================  =====  =====
+3 Link abandon     A new build or a disable also clears the send skid flag, so   2      30
+                   that an abandoned set leaves only the word on the port
+                   (section 6.2). A spare mux on each link passes the skid
+                   flag to the send port's next state only while ``send_stop``
+                   is low.
+=================  ============================================================  =====  =====
+
+The variants are listed below. Each applies the patches of its B0 variant,
+then ``link_abandon`` and ``link_abandon_test`` (section 9.4), and ``make
+b1-rtl`` writes the copies.
+
+=========  ==========================  ==========
+Variant    Laid out on                 Changes
+=========  ==========================  ==========
+b1         b0's final database         1, 2, 3
+b1_flag    b0_flag's final database    2, 3
+=========  ==========================  ==========
+
+In B0 both next states of each link's send port, ``tx_valid`` and
+``tx_skid_valid``, come from one AOI21 that forms
+``~((fetch_full & ~send_stop) | skid_or_header)``, where ``skid_or_header``
+is an inverted NOR2 of ``tx_skid_valid`` and the header term. ``send_stop``
+is the NOR2 of ``build_done`` and ``~enable`` on the AOI21's other input.
+Change 3 puts a spare mux ahead of the AOI21's B1 input, selected by
+``~send_stop``, that passes ``skid_or_header`` while the link sends and the
+header term alone while it stops. Its spare cells are listed below.
+
+=====  ========  ==================================================  ===================================  ===========================
+Cells  Kind      Inputs                                              Output                               Placed beside
+=====  ========  ==================================================  ===================================  ===========================
+2      mux2      S ``~send_stop``, A1 ``skid_or_header``, A0 the     ``u_link_*.skid_kept_or_header``,    The AOI21 (nearest free
+                 header term                                         to the AOI21's B1 input              grid mux)
+=====  ========  ==================================================  ===================================  ===========================
+
+The ECO script (``flow/scripts/b1_eco.tcl``) finds each of these nets from
+the skid flag's register and stops with an error where the structure
+differs. The B1 testbench adds a case to the exchange run, in which the
+testbench's neighbour holds its ready low across a build of the tile and
+then releases it. A0 and both B0 variants fail it, so that it lives in a
+test patch of its own.
 
 10 Floorplan
 ============

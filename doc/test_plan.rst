@@ -14,7 +14,7 @@ sign-off command runs the testbench on the RTL and on the gate-level netlists.
 The project's own checks cover what the testbench does not: the model itself,
 a unit test of the curve generator, the outputs through reset in four-state
 simulation, the logic reserved for revision B0, scan shift, idle power, and
-the placed and final databases of revisions A0 and B0, and a wall of four
+the placed and final databases of revisions A0, B0 and B1, and a wall of four
 tiles joined by their links.
 
 Two make targets run the checks. ``make ci`` runs the model and RTL checks,
@@ -22,9 +22,13 @@ the sign-off's function checks, the flow through placement, the sign-off's
 early check and the own checks of the placed database, most of them also on a
 bad input that they must fail. ``make signoff`` builds the flow to GDS with
 the ECO stage, runs the sign-off command and then the own checks on A0's final
-database, and does the same for both variants of B0. Every step of
-``make signoff`` runs even after a failure, and the target fails if any step
-did.
+database, and does the same for both variants of B0 and of B1. Every step
+of ``make signoff`` runs even after a failure. Each failing step is written
+to ``build/signoff_failures.txt``, and the target exits 0 only when every
+sign-off verdict reads SIGNOFF PASS and every failing step is an own check
+of A0 or B0 that a row of the project's own in ``signoff/pending`` lists
+(section 7.5). A failing step of B1, of the flow, of a hand-off or of the
+sign-off command is never accepted.
 
 1.1 Cases
 ---------
@@ -310,6 +314,21 @@ cycles after the last pixel of frame 2, beside the next curve build, with
 after the release, the gaps from the third word on must all be equal, since
 the build then works on a bank that the send does not read (section 6.1).
 
+The testbench of revision B1 (``eco/link_abandon_test.patch``) adds two holds
+to this run, as a neighbour held in core reset would make them. The west
+send is held from data word 19 of the set of the build after frame 0 across
+the build after frame 1, and the east send from data word 39 of the set of
+the build after frame 2 across the builds after frames 3 and 4. Frames
+inside a hold start without waiting for the held set, and each hold ends 16
+cycles after its last build. After each release the testbench requires the
+word that was on the port, then the header of the set of the last build in
+the hold (``80000001`` west, ``80000004`` east) and that set in full, as the
+Avezzano-TMO Block Specification, section 6.2, states. The RTL of A0 and of
+both B0 variants fails the run with ``west link sent 343f3d50 after the word
+on the port of the set abandoned at the build after frame 1``, because the
+word left in the send skid follows the one on the port. With change 3 the
+run passes. A0's and B0's testbenches stay as released, without these holds.
+
 3.9 edges
 ---------
 
@@ -382,7 +401,7 @@ of 30 drawn over all modules and 14 of 20 in control logic. Its gate-level
 check repeats every run on the synthesized netlist and on the final netlist
 after the ECO stage. ``make ci`` runs the bench, coverage and mutant checks,
 and ``make signoff`` runs all four, on A0 and on the patched testbench of each
-B0 variant.
+B0 and B1 variant.
 
 5 Own Checks
 ============
@@ -549,7 +568,48 @@ made for B0 alone are listed below.
 |                           |                                  | patched model's arithmetic passes.                 |              |
 +---------------------------+----------------------------------+----------------------------------------------------+--------------+
 
-5.3 Bad inputs
+5.3 Checks of revision B1
+-------------------------
+
+Revision B1 is checked in ``make signoff`` for each variant on its final
+database. Against A0 it runs the sign-off's frozen check, ``check-base-layers``
+and ``check-spares-b0`` as B0 does, and against the B0 variant that it is laid
+out on it runs the checks below. It also runs ``check-clock``,
+``check-placed``, ``check-scan``, ``check-idle-power``, ``check-topmetal2``
+and the wall (section 7) on its own database and extraction. The bad inputs
+of its two own checks run in ``make signoff`` beside them.
+
++----------------------------+-------------------------------------+---------------------------------------------------+---------+
+| Target                     | Runs                                | Checks and limit                                  | Where   |
++============================+=====================================+===================================================+=========+
+| ``check-eco-gates-b1``     | ``scripts/check_eco_gates.tcl``     | The items of ``check-eco-gates`` against the B0   | signoff |
+|                            | with ``ECO_CHANGE=3``               | variant, with every spare put to use since it     |         |
+|                            |                                     | counted for change 3, at most 30 gates            |         |
++----------------------------+-------------------------------------+---------------------------------------------------+---------+
+| ``check-eco-timing``       | ``scripts/check_eco_timing.tcl``    | Worst setup and hold path through each new gate   | signoff |
+|                            | with the variant's slow-corner SPEF | at the slow corner, with the constraints' 5%      |         |
+|                            |                                     | derates and propagated clocks, every driver on it |         |
+|                            |                                     | annotated, slack at least 0                       |         |
++----------------------------+-------------------------------------+---------------------------------------------------+---------+
+| ``check-b1-views``         | ``cmp`` of the committed views      | The abstract and the pin table of each variant    | ci      |
+|                            |                                     | equal A0's                                        |         |
++----------------------------+-------------------------------------+---------------------------------------------------+---------+
+| ``check-wall-b1``,         | ``tests/wall/run.sh`` on the        | The wall checks of section 7.2 against the        | ci      |
+| ``check-wall-b1-flag``     | variant's RTL                       | variant's own wall case                           |         |
++----------------------------+-------------------------------------+---------------------------------------------------+---------+
+| ``check-wall-netlist-b1``, | ``tests/wall/run.sh`` on the        | The same on four instances of the final netlist   | signoff |
+| ``check-wall-netlist-b1-`` | variant's final netlist             |                                                   |         |
+| ``flag``                   |                                     |                                                   |         |
++----------------------------+-------------------------------------+---------------------------------------------------+---------+
+
+The layout stage also writes ``b1_routing_changes.txt`` beside the flow's
+reports, from ``scripts/routing_changes.py`` on the DEF files of the B0
+variant and of B1. It lists the nets that B1 added, the B0 nets that it
+rewired, and the B0 nets that the detailed router routed again with their
+connections unchanged, split by whether a moved point lies within 50 um of
+a new cell. It is a report and has no limit.
+
+5.4 Bad inputs
 --------------
 
 Each bad input below is made by its target, mostly from a good database,
@@ -601,38 +661,64 @@ shares its script and bad input with ``check-fourstate``.
 |                            | ``count_enable`` register moved to the |                                              |          |
 |                            | farthest corner of the core            |                                              |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
-| ``test-clock-check``       | An insertion delay limit of 1.0 ns     | ``FAIL  func   clk_ring`` ending             | by hand  |
+| ``test-clock-check``       | An insertion delay limit of 1.0 ns     | ``FAIL  func   clk_ring`` ending             | signoff  |
 |                            |                                        | ``(limit 1.00)``                             |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
-|                            | An extraction that does not exist      | ``FAIL  parasitics  slow-corner SPEF not     | by hand  |
+|                            | An extraction that does not exist      | ``FAIL  parasitics  slow-corner SPEF not     | signoff  |
 |                            |                                        | found``                                      |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
-| ``test-idle-power-check``  | The idle window with ``scan_mode``     | ``FAIL idle power X mW of Y mW full load     | by hand  |
+| ``test-idle-power-check``  | The idle window with ``scan_mode``     | ``FAIL idle power X mW of Y mW full load     | signoff  |
 |                            | high, which opens every clock gate     | (Z%), limit 15%``                            |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
-| ``test-topmetal2-check``   | A layout of two TopMetal2 lines 10 um  | ``FAIL  TM2.bR``                             | by hand  |
+| ``test-topmetal2-check``   | A layout of two TopMetal2 lines 10 um  | ``FAIL  TM2.bR``                             | signoff  |
 |                            | wide and 200 um long, 3 um apart       |                                              |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
-| ``test-base-layers-check`` | A0 against itself                      | ``PASS  base layers:``                       | by hand  |
+| ``test-base-layers-check`` | A0 against itself                      | ``PASS  base layers:``                       | signoff  |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
-|                            | A0 with one standard cell moved by one | ``FAIL    6/0   Cont.drawing`` and           | by hand  |
+|                            | A0 with one standard cell moved by one | ``FAIL    6/0   Cont.drawing`` and           | signoff  |
 |                            | site (0.48 um)                         | ``FAIL  base layers:``                       |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
-| ``test-eco-gates-check``   | A0 with an inverter added              | ``FAIL  cells added: 1: added_inverter``     | by hand  |
+| ``test-eco-gates-check``   | A0 with an inverter added              | ``FAIL  cells added: 1: added_inverter``     | signoff  |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
-|                            | A0 with an input of a logic gate moved | ``FAIL  non-spare gates: 1 inputs``          | by hand  |
+|                            | A0 with an input of a logic gate moved | ``FAIL  non-spare gates: 1 inputs``          | signoff  |
 |                            | to another net                         |                                              |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
-|                            | A0 with an overlay spare inverter      | Passes, with ``PASS  change 1 gates: 1`` and | by hand  |
+|                            | A0 with an overlay spare inverter      | Passes, with ``PASS  change 1 gates: 1`` and | signoff  |
 |                            | taking a nearby net                    | a line starting                              |          |
 |                            |                                        | ``change 1  spare_overlay_inv_``             |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
-|                            | A0 with a grid spare inverter taking a | ``FAIL  change attribution: 1 used spares    | by hand  |
+|                            | A0 with a grid spare inverter taking a | ``FAIL  change attribution: 1 used spares    | signoff  |
 |                            | nearby net                             | wired to no dedicated group``                |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
-| ``test-spares-b0-check``   | A0 with an overlay spare inverter      | ``PASS  used spares: 0 spares wired`` and    | by hand  |
+| ``test-spares-b0-check``   | A0 with an overlay spare inverter      | ``PASS  used spares: 0 spares wired`` and    | signoff  |
 |                            | taking a nearby net, its output still  | ``FAIL  spare pins: 1 pins not inert, first  |          |
 |                            | open                                   | {spare_overlay_inv_``                        |          |
++----------------------------+----------------------------------------+----------------------------------------------+----------+
+| ``test-eco-gates-b1-check``| The B0 variant with an input of a      | ``FAIL  non-spare gates: 1 inputs``          | signoff  |
+|                            | logic gate moved to another net,       |                                              |          |
+|                            | against the B0 variant                 |                                              |          |
++----------------------------+----------------------------------------+----------------------------------------------+----------+
+| ``test-eco-timing-check``  | The B1 variant timed with the SPEF of  | ``FAIL  setup through spare_`` ending        | signoff  |
+|                            | its B0 variant, which lacks the new    | ``unannotated drivers``                      |          |
+|                            | nets                                   |                                              |          |
++----------------------------+----------------------------------------+----------------------------------------------+----------+
+| ``test-b1-views-check``    | A copy of A0's pin table with one      | ``FAIL  b1 avezzano_tmo_pins.csv differs``   | ci       |
+|                            | position changed                       | and ``PASS  b1 avezzano_tmo.lef equals``     |          |
++----------------------------+----------------------------------------+----------------------------------------------+----------+
+| ``test-link-abandon-check``| The B1 testbench on A0's and on b0's   | ``BENCH FAIL: west link sent`` ... ``after   | ci       |
+|                            | RTL (the fault itself), and on b1's    | the word on the port of the set abandoned at |          |
+|                            | RTL, which must pass                   | the build after frame 1`` on both            |          |
++----------------------------+----------------------------------------+----------------------------------------------+----------+
+| ``test-wall-reset-check``  | Tile 0 rejoining without its register  | ``FAIL pixels tile 0 frame 10 pixel``        | ci       |
+|                            | writes, on A0 with the link fix        |                                              |          |
++----------------------------+----------------------------------------+----------------------------------------------+----------+
+|                            | A wall case that takes the accesses    | ``FAIL ring entry N (phase 09), tile 1 read  | ci       |
+|                            | cut by a ring reset in their core as   | of 0016 returned 0003, expected 0001`` and   |          |
+|                            | never done                             | ``FAIL pixels tile 1 frame 10 pixel``        |          |
++----------------------------+----------------------------------------+----------------------------------------------+----------+
+| ``test-signoff-verdict-``  | Five PASS verdicts with the two listed | Passes with ``LISTED  a0 check-wall``, then  | ci       |
+| ``check``                  | A0 wall runs failing, then the same    | ``FAIL  b1 check-wall-b1: failed and not     |          |
+|                            | with ``check-wall-b1`` failing too     | listed`` and a non-zero exit                 |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
 
 6 Surviving Mutants
@@ -760,14 +846,23 @@ The wall model extends the tile model to four tiles. It cuts each frame of a
 256 x 8 composited frame into four quarters of 64 x 8, plays each quarter
 through the tile model of its tile, and trades the edge-curve sets between
 neighbours as the Avezzano-TMO Block Specification, section 6, states, one
-set and one set number for each build. The case has eight frames. Three
-windows span the seams: one on LUT table 1, one with tone mapping off, and
-one on table 1 without tone mapping. Frames 1, 2, 6 and 7 use the
-neighbours' curves at every seam, and frame 3 starts before the last sets
-for it have arrived. Only the LUT nodes that the pixels read are loaded
-(1,995 writes), which still takes 239,116 of the 280,790 cycles of the run.
-``python3 model/wall_model.py --check`` compares the committed case with a
-fresh run of the model.
+set and one set number for each build. The case has twelve frames, and
+frames 8 to 11 reuse the pictures of frames 0 to 3. Four windows span the
+seams: one on LUT table 1, one with tone mapping off, one on table 1 without
+tone mapping, and window 3, which carries the overlay bit. Frames 1, 2, 6
+and 7 use the neighbours' curves at every seam, and frame 3 starts before
+the last sets for it have arrived. STATUS is read in such a frame only after
+those sets have arrived. Only the LUT nodes that the pixels read are loaded,
+which takes most of the run's 315,959 cycles.
+
+Each revision has a case of its own, written with the model patches of its
+changes: ``wall`` for A0, ``wall_b1`` with those of changes 1 and 2, and
+``wall_b1_flag`` with that of change 2, since the link fix leaves the model
+unchanged. Window 3 carries the overlay bit, so 3,520 of the 23,550 expected
+pixels and 576 link words of ``wall_b1`` differ from ``wall_b1_flag``. In
+both B1 cases, bit 15 of STATUS is set in four reads. B0 has no wall case of
+its own. ``python3 model/wall_model.py --check`` compares every committed
+case with a fresh run of the model.
 
 7.2 Checks
 ----------
@@ -782,76 +877,113 @@ The checks of the wall run are listed below.
 | alignment | Each pixel leaves all tiles that are running in the same cycle                          |
 +-----------+-----------------------------------------------------------------------------------------+
 | ring      | Every ring access, among them STATUS, LINK_WEST and LINK_EAST of every tile in every    |
-|           | frame, is answered as the model gives. A read of tile 1 during its reset gets error 1.  |
+|           | frame, is answered as the model gives. A read of a tile during its reset gets error 1.  |
 +-----------+-----------------------------------------------------------------------------------------+
 | links     | Every set completed at each receive port, header and 64 words, equals the model's       |
 +-----------+-----------------------------------------------------------------------------------------+
-| reset     | Tile 1 is reset after 254 of the 512 pixels of frame 3, while its own sends and both    |
-|           | sends into it are in mid-set (finding R6). Tiles 0 and 2 start frame 4 with their sends |
-|           | into tile 1 still waiting (finding R7). Tile 1 is released after frame 4, loaded again  |
-|           | and rejoins the wall at frame 5, and frames 5 to 7 are checked as above.                |
+| reset     | Tile 1, an inner tile, is reset after 254 of the 512 pixels of frame 3, while its own   |
+|           | sends and both sends into it are in mid-set (finding R6). Tiles 0 and 2 start frame 4   |
+|           | with their sends into tile 1 still waiting (finding R7). Tile 1 is released after frame |
+|           | 4, loaded again and rejoins at frame 5. Tile 0, an end tile, is reset after 245 of the  |
+|           | 512 pixels of frame 8, while its east send and the send of tile 1 into it are in        |
+|           | mid-set, misses frame 9, is loaded again and rejoins at frame 10. The frames after each |
+|           | rejoin are checked as above, with STATUS, LINK_WEST, LINK_EAST and FRAME_COUNT.         |
++-----------+-----------------------------------------------------------------------------------------+
+| ringreset | In frame 9 the master resets the ring three times while tiles 1 to 3 take pixels and    |
+|           | tile 0 is in core reset. The first reset cuts a read of STATUS in tile 2 that its core  |
+|           | has taken, the second a write to tile 1 whose response is on the ring, and the third a  |
+|           | write on its way to tile 3. No response may arrive, every ``ring_out_valid`` must be    |
+|           | low from the second ring edge of each reset, and no packet may arrive without an access |
+|           | outstanding. The first flit after each release is offered 159 ns after it. The reads    |
+|           | that follow and the pixels of frame 10 must show the first two accesses done and the    |
+|           | third not done (Avezzano-TMO Interface, section 5.2).                                   |
 +-----------+-----------------------------------------------------------------------------------------+
 | ports     | Ready and valid outputs are low during a core reset and never unknown otherwise         |
 +-----------+-----------------------------------------------------------------------------------------+
-| abandon   | After the release of tile 1, at most one data word of an abandoned set, the word that   |
+| abandon   | After the release of a tile, at most one data word of an abandoned set, the word that   |
 |           | was on the port, arrives ahead of the next header                                       |
 +-----------+-----------------------------------------------------------------------------------------+
 
 ``make test-wall-check`` swaps the west and east receive links of tile 2,
 and the run must fail with ``FAIL links tile 2 west receive, set 0 word``
-and the same line for the east side. ``make check-wall-netlist`` runs the
-same wall on four instances of the final netlist in Icarus, with the kit's
-cell models and a clock-to-Q delay of 0.1 ns on the flip-flops, since
-zero-delay flip-flops behind clock buffers would sample values from after
-the edge. It has no other delay.
+and the same line for the east side. ``make test-wall-reset-check`` runs the
+wall on A0 with the link fix, which passes, once with tile 0 rejoining
+without its register writes, which must fail on its pixels of frame 10, and
+once against a case that takes the two accesses done in their cores as
+lost, which must fail on the read-back of the write to tile 1 and on its
+pixels. ``make check-wall-netlist`` runs the same wall on four instances of
+the final netlist in Icarus, with the kit's cell models and a clock-to-Q
+delay of 0.1 ns on the flip-flops, since zero-delay flip-flops behind clock
+buffers would sample values from after the edge. It has no other delay.
 
 7.3 Results
 -----------
 
-The wall runs fail on A0 as listed below. In run r31 the RTL wall
-simulated in 3 s after its build, and the netlist wall in 816 s after a
-build of 12 s.
+The wall runs give the results below. The figures are those of the trial
+runs on the B1 layouts of run r32, where the RTL wall took about 21 s and
+the netlist wall of b1 1,050 s.
 
-===========================================  ======  =========  =====  ======  =======
-Run                                          Pixels  Alignment  Ring   Links   Abandon
-===========================================  ======  =========  =====  ======  =======
-``check-wall``, A0 RTL                       pass    pass       6 of   6 of    2 of 2
-                                                                2,145  32      fail
+===========================================  ======  =========  =====  ======  =======  =========
+Run                                          Pixels  Alignment  Ring   Links   Abandon  Ringreset
+===========================================  ======  =========  =====  ======  =======  =========
+``check-wall``, A0 RTL                       pass    pass       15 of  12 of   3 of 3   pass
+                                                                2,293  51      fail
                                                                 fail   fail
-``check-wall-netlist``, A0 final netlist     pass    pass       same   same    same
-``check-wall-fix``, RTL with the link fix    pass    pass       pass   pass    pass
-===========================================  ======  =========  =====  ======  =======
+``check-wall-fix``, A0 RTL with the fix      pass    pass       pass   pass    pass     pass
+``check-wall-b1``, b1 RTL                    pass    pass       pass   pass    pass     pass
+``check-wall-b1-flag``, b1_flag RTL          pass    pass       pass   pass    pass     pass
+``check-wall-netlist-b1``, b1 netlist        pass    pass       pass   pass    pass     pass
+===========================================  ======  =========  =====  ======  =======  =========
 
-The reset and port checks pass in all three. The failures come from one
-fault of the exchange link's sender. While tile 1 is held in reset, tiles 0
-and 2 abandon a set into it at two builds. Each sender keeps a data word of
-the abandoned set in its skid buffer, and after the release that word
-follows the word that was on the port, against the Avezzano-TMO Block
-Specification, section 6.2. The header of the set of the first abandoning
-build is never queued, so that build takes no set number, and from then on
-every header on those links carries a number one lower than the model's::
+The reset and port checks pass in all of them. The failures of A0 come from
+one fault of the exchange link's sender (design review, R24). While a tile is
+held in reset, its neighbours abandon a set into it at a build. Each sender
+keeps a data word of the abandoned set in its skid buffer, and after the
+release that word follows the word that was on the port, against the
+Avezzano-TMO Block Specification, section 6.2. The header of the set of the
+first abandoning build is never queued, so that build takes no set number,
+and from then on every header on those links carries a number one lower than
+the model's::
 
     FAIL abandon tile 1 west receive took 2 data words of an abandoned set ahead of the next header, at most the word on the port may come
     FAIL links tile 1 west receive, set 2 word 0 is 80000003, expected 80000004
-    FAIL ring entry 2109 (phase 05), tile 1 read of 000a returned 0103, expected 0104
+    FAIL ring entry 2184 (phase 05), tile 1 read of 000a returned 0103, expected 0104
+    FAIL abandon tile 0 east receive took 2 data words of an abandoned set ahead of the next header, at most the word on the port may come
 
 No pixel differs, because the receiver discards a data word with no set
-open, and LINK_WEST and LINK_EAST of tile 1 read one set number low in
-frames 5 to 7. Run by hand on the patched RTL of both B0 variants, the wall
-fails with the same lines, and two more STATUS reads show the late-set flag
-(bit 15) of change 2, which the wall model of A0 does not carry.
-``eco/link_abandon.patch`` clears the skid flag on a new
-build or a disable, and ``make check-wall-fix`` passes on it. The patch is
-not laid out. It would take five spare gates of B0 (Avezzano-TMO
-Integration Notes, section 9). A0 and both B0
-variants carry the fault, so ``check-wall`` and ``check-wall-netlist`` stay
-in ``make signoff`` as listed misses, and ``make ci`` runs
-``check-wall-fix`` and ``test-wall-check``.
+open. On the A0 case, the RTL of b0 fails the same checks and also 3,271 of
+23,029 pixels, which its overlay skip changes, and b0_flag fails the same
+checks as A0 (trial runs, not in ``make signoff``). Change 3 of revision B1
+clears the skid flag on a new build or a disable, and both B1 variants pass
+on their own cases.
 
 7.4 Limits of the wall run
 --------------------------
 
-Only an inner tile is reset, and with the output never stalled. No end tile
-is reset, and the ring is not reset. The wall case takes its LUT tables and
-some helpers from the tile case generator, so a change there is found by
+The output of every tile is always ready. An end tile's outer link is never
+checked for what it sends. No ring reset falls on a LUT access that waits
+for its bank. A ring reset in the one or two ring cycles after a node takes
+a request and before its core does loses the access, which the
+Avezzano-TMO Interface, section 5.2, does not tell apart from an access
+pending in the core. The testbench therefore resets the ring four ring edges
+after the last flit and confirms in the RTL that the core has taken the
+access, and the netlist run relies on the same cycle timing. In the trial
+runs the b1 netlist wall took 248,060 setup cycles against 237,360 for the
+b1 RTL, while A0's netlist and RTL matched, and the cause has not been
+found. The checks for a packet without an access and for ``ring_out_valid``
+during a ring reset have no bad input. The wall case takes its LUT tables
+and some helpers from the tile case generator, so a change there is found by
 the wall case comparison and needs a new wall case.
+
+7.5 Listed misses
+-----------------
+
+A0 and both B0 variants are released with the link fault, so the wall runs
+of A0 stay in ``make signoff`` and fail there. They are listed as rows of
+the project's own in ``signoff/pending``, under keys that the sign-off does
+not use (``own-a0:check-wall`` and ``own-a0:check-wall-netlist``), each with
+R24, and ``scripts/signoff_verdict.py`` accepts a failing step only where
+such a row names it. A row may name only A0 or B0, so no check of B1 can be
+listed, and a listed check that passes fails the target until its row is
+removed. B0's wall runs are not part of ``make signoff``.
+
