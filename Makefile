@@ -350,6 +350,7 @@ ci:
 	$(MAKE) check-wall-b1
 	$(MAKE) check-wall-b1-flag
 	$(MAKE) test-wall-reset-check
+	$(MAKE) test-wall-ring-check
 	$(MAKE) check-b1-views
 	$(MAKE) test-b1-views-check
 	$(MAKE) test-signoff-verdict-check

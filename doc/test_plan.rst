@@ -716,6 +716,13 @@ shares its script and bad input with ``check-fourstate``.
 |                            | cut by a ring reset in their core as   | of 0016 returned 0003, expected 0001`` and   |          |
 |                            | never done                             | ``FAIL pixels tile 1 frame 10 pixel``        |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
+| ``test-wall-ring-check``   | A ring node whose ``ring_out_valid``   | ``FAIL ports tile 1 has ring_out_valid 1 in  | ci       |
+|                            | is not cleared by the ring reset, on   | ring reset``                                 |          |
+|                            | A0 with the link fix                   |                                              |          |
++----------------------------+----------------------------------------+----------------------------------------------+----------+
+|                            | A ring node that leaves the ring reset | ``FAIL ring packet of 1 flits with header``  | ci       |
+|                            | in its response state                  | ... ``came back with no access outstanding`` |          |
++----------------------------+----------------------------------------+----------------------------------------------+----------+
 | ``test-signoff-verdict-``  | Five PASS verdicts with the two listed | Passes with ``LISTED  a0 check-wall``, then  | ci       |
 | ``check``                  | A0 wall runs failing, then the same    | ``FAIL  b1 check-wall-b1: failed and not     |          |
 |                            | with ``check-wall-b1`` failing too     | listed`` and a non-zero exit                 |          |
@@ -911,7 +918,14 @@ wall on A0 with the link fix, which passes, once with tile 0 rejoining
 without its register writes, which must fail on its pixels of frame 10, and
 once against a case that takes the two accesses done in their cores as
 lost, which must fail on the read-back of the write to tile 1 and on its
-pixels. ``make check-wall-netlist`` runs the same wall on four instances of
+pixels. ``make test-wall-ring-check`` runs the wall on two mutants of the
+ring node, on A0 with the link fix. A node whose ``ring_out_valid`` is not
+cleared by the ring reset must fail with ``FAIL ports tile 1 has
+ring_out_valid 1 in ring reset``. A node that leaves the ring reset in its
+response state sends one flit after each ring reset, and the flit after the
+power-on reset must fail with ``FAIL ring packet of 1 flits with header ...
+came back with no access outstanding``. ``make check-wall-netlist`` runs
+the same wall on four instances of
 the final netlist in Icarus, with the kit's cell models and a clock-to-Q
 delay of 0.1 ns on the flip-flops, since zero-delay flip-flops behind clock
 buffers would sample values from after the edge. It has no other delay.
@@ -970,8 +984,10 @@ after the last flit and confirms in the RTL that the core has taken the
 access, and the netlist run relies on the same cycle timing. In the trial
 runs the b1 netlist wall took 248,060 setup cycles against 237,360 for the
 b1 RTL, while A0's netlist and RTL matched, and the cause has not been
-found. The checks for a packet without an access and for ``ring_out_valid``
-during a ring reset have no bad input. The wall case takes its LUT tables
+found. The check for a packet without an access sees only packets that
+arrive while the master is idle, because a packet that arrives while an
+access is awaited is taken as its response, and a response that survives a
+ring reset is reported as a wrong response instead. The wall case takes its LUT tables
 and some helpers from the tile case generator, so a change there is found by
 the wall case comparison and needs a new wall case.
 

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------
 
 .PHONY: check-wall-b1 check-wall-b1-flag check-wall-netlist-b1 check-wall-netlist-b1-flag \
-        test-wall-reset-check
+        test-wall-reset-check test-wall-ring-check
 
 WALL_DIR ?= build/wall
 
@@ -60,4 +60,40 @@ test-wall-reset-check:
 	  $(WALL_RESET_BAD)/ring_undone.log
 	grep -q "^FAIL pixels tile 1 frame 10 pixel" $(WALL_RESET_BAD)/ring_undone.log
 	grep -q "^PASS ringreset 3 compared" $(WALL_RESET_BAD)/ring_undone.log
+	@echo "cases: 2 passed, 0 failed"
+
+# Two ring node mutants on the same base. The first keeps ring_out_valid
+# through a ring reset and must fail the port check on tile 1. The second
+# leaves the ring reset in its response state, so every node sends a flit
+# that no request asked for, and the one of tile 3 after the power-on reset
+# must fail as a packet with no access outstanding. The bench prints only
+# the first eight misses of a check and takes a packet that arrives while
+# an access is awaited as a wrong response, so the stray flit has to come
+# while the master is idle.
+WALL_RING_BAD = $(WALL_DIR)/ring_check
+
+test-wall-ring-check:
+	rm -rf $(WALL_RING_BAD)
+	mkdir -p $(WALL_RING_BAD)/valid_kept $(WALL_RING_BAD)/response_state
+	cp -r rtl $(WALL_RING_BAD)/
+	patch -d $(WALL_RING_BAD) -p1 -s --fuzz=0 --no-backup-if-mismatch < eco/link_abandon.patch
+
+	cp -r $(WALL_RING_BAD)/rtl $(WALL_RING_BAD)/valid_kept/
+	sed "/if (!rst_n) begin/{n;/ring_out_valid <= 1'b0;/d}" $(WALL_RING_BAD)/rtl/ring_node.sv \
+	  > $(WALL_RING_BAD)/valid_kept/rtl/ring_node.sv
+	! cmp -s $(WALL_RING_BAD)/rtl/ring_node.sv $(WALL_RING_BAD)/valid_kept/rtl/ring_node.sv
+	! tests/wall/run.sh --rtl $(WALL_RING_BAD)/valid_kept/rtl --work $(WALL_RING_BAD)/valid_kept/run \
+	  --jobs 2 > $(WALL_RING_BAD)/valid_kept.log
+	grep -q "^FAIL ports tile 1 has ring_out_valid 1 in ring reset" $(WALL_RING_BAD)/valid_kept.log
+	grep -q "^PASS ring " $(WALL_RING_BAD)/valid_kept.log
+
+	cp -r $(WALL_RING_BAD)/rtl $(WALL_RING_BAD)/response_state/
+	sed "/if (!rst_n) begin/{n;s/node_state <= NODE_IDLE;/node_state <= NODE_RESPOND_DATA;/}" \
+	  $(WALL_RING_BAD)/rtl/ring_node.sv > $(WALL_RING_BAD)/response_state/rtl/ring_node.sv
+	! cmp -s $(WALL_RING_BAD)/rtl/ring_node.sv $(WALL_RING_BAD)/response_state/rtl/ring_node.sv
+	! tests/wall/run.sh --rtl $(WALL_RING_BAD)/response_state/rtl --work $(WALL_RING_BAD)/response_state/run \
+	  --jobs 2 > $(WALL_RING_BAD)/response_state.log
+	grep -q "^FAIL ring packet of [0-9]* flits with header [0-9a-f]* came back with no access outstanding" \
+	  $(WALL_RING_BAD)/response_state.log
+	grep -q "^PASS ports " $(WALL_RING_BAD)/response_state.log
 	@echo "cases: 2 passed, 0 failed"
