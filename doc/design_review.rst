@@ -201,13 +201,13 @@ of four tiles are described in the Avezzano-TMO Test Plan, sections 6 and 7.
 |      | testbench's own model of a     |          | sets and one tile's reset in   | in ``make ci``. Both wall runs fail  |
 |      | neighbour.                     |          | mid-frame.                     | on A0 (R24).                         |
 +------+--------------------------------+----------+--------------------------------+--------------------------------------+
-| R24  | In the wall, a neighbour that  | Minor    | A new build or a disable       | Open. ``make check-wall`` fails on   |
-|      | abandons a set into a tile     |          | clears the skid flag           | A0 and passes on the patched copy    |
-|      | held in reset keeps a data     |          | (``eco/link_abandon.patch``,   | (``make check-wall-fix``, in ``make  |
-|      | word of it in its skid and     |          | for a later respin). A0 and    | ci``).                               |
-|      | sends it after the release.    |          | both B0 variants carry the     |                                      |
-|      | The build's header is never    |          | fault.                         |                                      |
-|      | queued, so later set numbers   |          |                                |                                      |
+| R24  | In the wall, a neighbour that  | Minor    | A new build or a disable       | Closed in revision B1 (run r33):     |
+|      | abandons a set into a tile     |          | clears the skid flag           | both B1 variants pass the wall on    |
+|      | held in reset keeps a data     |          | (``eco/link_abandon.patch``),  | RTL and final netlist and the B1     |
+|      | word of it in its skid and     |          | laid out as change 3 of B1 on  | exchange run. A0 and both B0         |
+|      | sends it after the release.    |          | both B0 variants. A0 and both  | variants still carry it, and A0's    |
+|      | The build's header is never    |          | B0 variants are released with  | wall runs are listed misses of       |
+|      | queued, so later set numbers   |          | the fault.                     | ``make signoff``.                    |
 |      | read one low in LINK_WEST and  |          |                                |                                      |
 |      | LINK_EAST. No pixel differs.   |          |                                |                                      |
 +------+--------------------------------+----------+--------------------------------+--------------------------------------+
@@ -256,6 +256,6 @@ cases below. R24 is carried into B1 as change 3.
 5 Open Items
 ============
 
-R24 is open. Revision A0 and both variants of B0 carry the link fault, and
-its fix waits for a later metal respin. Every other finding is covered by
-the runs named in its row.
+R27 and R28 are open. R24 is closed in revision B1, while A0 and both
+variants of B0 keep the fault as released. Every other finding is covered
+by the runs named in its row.

@@ -933,9 +933,9 @@ buffers would sample values from after the edge. It has no other delay.
 7.3 Results
 -----------
 
-The wall runs give the results below. The figures are those of the trial
-runs on the B1 layouts of run r32, where the RTL wall took about 21 s and
-the netlist wall of b1 1,050 s.
+The wall runs give the results below, from release run r33, where each RTL
+wall simulated in 2 to 3 s after its build and the netlist walls of b1 and
+b1_flag took 1,290 s and 1,313 s.
 
 ===========================================  ======  =========  =====  ======  =======  =========
 Run                                          Pixels  Alignment  Ring   Links   Abandon  Ringreset
@@ -946,7 +946,9 @@ Run                                          Pixels  Alignment  Ring   Links   A
 ``check-wall-fix``, A0 RTL with the fix      pass    pass       pass   pass    pass     pass
 ``check-wall-b1``, b1 RTL                    pass    pass       pass   pass    pass     pass
 ``check-wall-b1-flag``, b1_flag RTL          pass    pass       pass   pass    pass     pass
+``check-wall-netlist``, A0 final netlist     pass    pass       same   same    same     pass
 ``check-wall-netlist-b1``, b1 netlist        pass    pass       pass   pass    pass     pass
+``check-wall-netlist-b1-flag``, b1_flag      pass    pass       pass   pass    pass     pass
 ===========================================  ======  =========  =====  ======  =======  =========
 
 The reset and port checks pass in all of them. The failures of A0 come from

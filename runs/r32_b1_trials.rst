@@ -86,12 +86,12 @@ constraints' 5% derates (``check-eco-timing``), are those below. Both end
 at the send registers, so the 3.75 ns output budget of the exchange ports
 is not on them.
 
-==========================  =========  ========  ================================================
-Gate                        Setup      Hold      Worst setup path
-==========================  =========  ========  ================================================
-``spare_grid_0_4_mux2_1_4`` +1.661 ns  +1.398 ns ``link_enable[0]`` to ``u_link_west.tx_valid``
-``spare_grid_1_4_mux2_1_3`` +1.022 ns  +1.324 ns ``link_enable[1]`` to ``u_link_east.tx_valid``
-==========================  =========  ========  ================================================
+===========================  =========  =========  ================================================
+Gate                         Setup      Hold       Worst setup path
+===========================  =========  =========  ================================================
+``spare_grid_0_4_mux2_1_4``  +1.661 ns  +1.398 ns  ``link_enable[0]`` to ``u_link_west.tx_valid``
+``spare_grid_1_4_mux2_1_3``  +1.022 ns  +1.324 ns  ``link_enable[1]`` to ``u_link_east.tx_valid``
+===========================  =========  =========  ================================================
 
 No relay or other spare was needed. Every own check of both variants passed
 by hand: gates (2 of 30, all of change 3, none outside the spares, no clock

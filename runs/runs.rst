@@ -47,6 +47,7 @@ r29    B0, sign-off     +0.090 [3]  0 [3]       +0.046     0                0   
 r30    GDS and B0       +0.090 [3]  0 [3]       +0.046     0                0      986,036 um2 cells
 r31    GDS and B0       +0.090 [3]  0 [3]       +0.046     0                0      986,036 um2 cells
 r32    B1 on B0         +0.090 [3]  0 [3]       +0.046     n/a              0      986,036 um2 cells
+r33    GDS, B0 and B1   +0.090 [3]  0 [3]       +0.046     0                0      986,036 um2 cells
 =====  ===============  ==========  ==========  =========  ===============  =====  ==========================
 
 [1] summed over the 20 worst endpoints of each path group only.
@@ -82,4 +83,7 @@ and ``r29_b0_flag_signoff.txt``), ``r30_release.rst`` (with
 ``r30_signoff.txt``, ``r30_b0_signoff.txt`` and ``r30_b0_flag_signoff.txt``;
 release 1.0), ``r31_release.rst`` (with ``r31_signoff.txt``,
 ``r31_b0_signoff.txt`` and ``r31_b0_flag_signoff.txt``; release 1.0.1),
-``r32_b1_trials.rst`` (revision B1 layouts on r31's B0 databases).
+``r32_b1_trials.rst`` (revision B1 layouts on r31's B0 databases),
+``r33_release.rst`` (with ``r33_signoff.txt``, ``r33_b0_signoff.txt``,
+``r33_b0_flag_signoff.txt``, ``r33_b1_signoff.txt`` and
+``r33_b1_flag_signoff.txt``; release 1.1).

@@ -8,86 +8,95 @@ from the previous frame's histograms and matched at the seams with the west and
 east tiles, passes it through a 9x9x9 3D LUT by tetrahedral interpolation, and
 sends 30-bit RGB to the output formatter. A register ring on its own clock loads
 the tables and reads status. The block is closed flat in IHP SG13G2 at 133 MHz
-with 14 SRAMs, as revision A0 with spare cells, to be respun in metal only as B0.
+with 14 SRAMs, as revision A0 with spare cells, respun in metal only as B0
+and again as B1.
 
 ![Placed and routed layout, run r27](runs/routed.png)
 
-Release 1.0.1 is run r31 (`runs/r31_release.rst`): `make signoff
-SIGNOFF_ARGS=--release` in one command on a clean checkout of a1cd2f8, with
-the locked limits beside it, at the flow's eight threads. It ended after 2 h
-19 min with exit 2, on the two wall runs alone. It carries the frozen RTL
-through synthesis, placement, the clock tree, routing and GDS (`make finish`),
-an ECO on the routed database (`make eco`: clock trim, weak-driver sizing and
-buffering, setup sizing, hold repair, a buffer beside each SRAM pin near its
-slew or load limit, on extractions scaled to each corner, then a second sizing
-pass on the rerouted database), the hand-off views (`make handoff`), the
-sign-off command in both modes with the release bars, the project's own
-scripts, and then revision B0 in both variants (`make signoff-b0`: the
-metal-only ECO on A0's final database, its views, sign-off and own checks).
+Release 1.1 is run r33 (`runs/r33_release.rst`): `make signoff
+SIGNOFF_ARGS=--release` in one command on a clean checkout of df8d380, with
+the locked limits beside it, at the flow's eight threads. It ended after
+12,044 s (3 h 21 min) with exit 0: every sign-off verdict SIGNOFF PASS and
+the only failing steps the two listed wall runs of A0. The commit after it
+adds only the run's records and figures. It carries the frozen RTL through synthesis,
+placement, the clock tree, routing and GDS (`make finish`), an ECO on the
+routed database (`make eco`: clock trim, weak-driver sizing and buffering,
+setup sizing, hold repair, a buffer beside each SRAM pin near its slew or
+load limit, on extractions scaled to each corner, then a second sizing pass
+on the rerouted database), the hand-off views (`make handoff`), the sign-off
+command in both modes with the release bars and the project's own scripts.
+Then revision B0 in both variants (`make signoff-b0`: the metal-only ECO on
+A0's final database, its views, sign-off and own checks) runs beside
+revision B1 in both variants (`make signoff-b1`: the metal-only ECO on each
+B0 variant's final database, its views, sign-off, own checks and wall).
 
-Release 1.0.1 adds tests and records to release 1.0 (run r30,
-`runs/r30_release.rst`) and changes no layout. The RTL, the flow and the B0
-patches of the layouts are those of release 1.0, and the four routed
-databases of r31 equal those of r30 byte for byte. What changed:
+Release 1.1 adds revision B1 to release 1.0.1 (run r31) and leaves A0 and
+B0 as released: their RTL, patches, flow and views are those of 1.0.1, and
+the routed databases of A0 and both B0 variants in r33 equal those of r31
+byte for byte. What changed:
 
-- The testbench's exchange run holds an east set through a frame and
-  releases it beside the next curve build, where its words must keep their
-  pace. This catches one of the four mutants that survived r30. The other
-  three are answered in the test plan (`doc/test_plan.rst`, section 6), a
-  new document that also gives every testbench run and every own test.
-- `make check-wall` joins four instances of the design by their links and
-  ring and checks them against a wall model, on the RTL and on the final
-  netlist (`check-wall-netlist`). It found a fault of the link sender,
-  listed below.
-- Bad inputs for the case comparison, the curve generator's unit test and
-  the placed-database check, in `make ci`.
-- The design review gives the run behind each finding and adds the findings
-  of the release 1.0 review (R19 to R25), and the integration notes give
-  fill, density, filler and decap cells, the chain lengths and the link
-  fault.
+- Revision B1 carries the link fix, change 3, as a metal-only change on
+  each B0 variant: `b1` on `b0` and `b1_flag` on `b0_flag`. On each link a
+  spare mux ahead of the gate that forms the send port's next state passes
+  the skid flag only while the link sends, 2 spare gates of the 30 allowed
+  (specification, section 9.5).
+- The B1 testbench holds each send ready low across a build of the tile, as
+  a neighbour in reset does, and checks the words after the release. A0 and
+  both B0 variants fail it, B1 passes (`make test-link-abandon-check`).
+- The wall has a case of its own for each revision, twelve frames, and
+  resets an end tile and the register ring while the core runs. No new
+  fault was found. Both B1 variants pass it on the RTL and on the final
+  netlist.
+- `make signoff` writes every failing step to `build/signoff_failures.txt`
+  and exits 0 only when every sign-off verdict is SIGNOFF PASS and every
+  failing step is an own check of A0 or B0 listed in `signoff/pending`
+  under a key that the sign-off does not use (`own-a0:...`, R24). The
+  release run accepts such rows (trial run of b1 with `--release`, r32).
+  The bad inputs of the checks that need A0's final database now run in
+  `make signoff`.
+- New review findings R26 to R28, and the records of B1 in the
+  specification, the test plan, the integration notes and run r32.
 
-Revision A0 reads **SIGNOFF PASS** (r31) with 31 checks
-(`runs/r31_signoff.txt`), among them the locked limits (`lock`, 2 of 2),
+Revision A0 reads **SIGNOFF PASS** (r33) with 31 checks
+(`runs/r33_signoff.txt`), among them the locked limits (`lock`, 2 of 2),
 setup (+0.090 ns) and hold (+0.046 ns) in both modes at every corner, the
 clock checks, slew and capacitance, DRC, LVS, IR drop, equivalence, bench,
 coverage and mutants (28 of 30, 19 of 20 in control logic), the netlist
 simulations, the committed hand-off views (`rebuilt`, 6 of 6) and the
 record. Every own script passes except the two wall runs, which fail on the
-link fault, so `make signoff` fails (exit 2).
+link fault and are listed.
 
-Revision B0 reads **SIGNOFF PASS** in both variants (r31): b0 carries both
-changes and b0_flag the late-set flag alone, which ships if change 1 is not
-approved. Each is laid out on A0's final database from its spare cells only,
-routes with 0 violations and no antenna net, and reads SIGNOFF PASS with the
-release bars, 32 checks (`runs/r31_b0_signoff.txt`,
-`runs/r31_b0_flag_signoff.txt`): lock, equivalence against the patched RTL,
-the frozen base (placement, base layers, clock tree, pins, pin order,
-outline), bench, mutants (28 of 30, 19 of 20) and netlist simulations of the
-patched testbench, setup (+0.090 ns in both, A0's own worst path; the flag's
-worst path keeps +0.138 ns in b0 and +0.114 ns in b0_flag, slow corner, r29
-on the same databases) and hold (+0.046 ns), electrical, DRC, LVS, IR drop
-(0.136%), the committed views (`rebuilt`, 6 of 6) and the record. The own
-checks pass on both: spare gates 29 and 29 (b0) and 29 (b0_flag) against 30
-a change, every one a spare, no cell added, removed, moved or resized, no
-clock buffer changed; no difference on any of the 10 layers up to Cont
-against A0; the spare check in its B0 mode (increment enable 2.175 ns in
-b0); clock insertion 2.691 ns and skew 0.533 ns; placed database; scan
-through all eight chains; idle power 14.6%; TopMetal2.
+Revision B0 reads **SIGNOFF PASS** in both variants (r33), 32 checks each
+(`runs/r33_b0_signoff.txt`, `runs/r33_b0_flag_signoff.txt`), as in r31: b0
+carries changes 1 and 2 and b0_flag the late-set flag alone, which ships if
+change 1 is not approved. Each is laid out on A0's final database from its
+spare cells only (29 gates a change at most, against 30), with setup
++0.090 ns and hold +0.046 ns, and its own checks pass.
 
-![B0 variant b0: used spare cells (red) and lines to their loads, run r29](runs/routed_b0.png)
+Revision B1 reads **SIGNOFF PASS** in both variants (r33), 32 checks each
+(`runs/r33_b1_signoff.txt`, `runs/r33_b1_flag_signoff.txt`): lock,
+equivalence against the patched RTL, the frozen base against A0
+(placement, base layers, clock tree, pins, pin order, outline), bench with
+the held-send case, mutants (28 of 30, 19 of 20) and netlist simulations of
+the B1 testbench, setup (+0.090 ns in both) and hold (+0.046 ns) at every
+corner, electrical, DRC, LVS, IR drop (0.136%), the committed views
+(`rebuilt`, 6 of 6) and the record. Its own checks pass on both: 2 spare
+gates for change 3 against 30, none outside the spares, no cell added,
+removed, moved or resized, no clock buffer changed; the worst path through
+each new gate at the slow corner keeps +1.661 ns (west) and +1.022 ns
+(east) of setup in b1, +1.668 ns and +1.015 ns in b1_flag; no difference on the 10 layers up to Cont against A0;
+spares, clock (2.689 ns, 0.532 ns), placed database, scan, idle power
+(14.6%), TopMetal2; and the wall on the RTL and on the final netlist.
 
-**Listed miss.** The wall runs fail on A0, and by hand on the RTL of both
-B0 variants, whose patches leave the link sender as it is. When a tile is held in core reset across a build
-of its neighbour, the neighbour sends one data word of the abandoned set
-after the word that was on the port, and from then on its set numbers read
-one low (design review R24, test plan section 7.3). No pixel differs.
-`eco/link_abandon.patch` fixes it, and `make check-wall-fix` (in `make ci`)
-passes the wall on the patched RTL. Read on the final netlist of r30, the
-fix takes five spare gates (four NAND2 and one inverter) and two moved
-inputs, within the limit of 30 gates for a metal-only change. It is not laid
-out, and its timing has not been checked. `signoff/pending` is empty,
-because the miss is in the project's own tests and not in a check of the
-sign-off.
+![B1 variant b1: the two spare cells of change 3 (red) and lines to their loads, run r32](runs/routed_b1.png)
+
+**Listed miss.** A0 and both B0 variants are released with the link fault
+(design review R24). When a tile is held in core reset across a build of
+its neighbour, the neighbour sends one data word of the abandoned set after
+the word that was on the port, and from then on its set numbers read one
+low. No pixel differs. The wall runs of A0 (`check-wall` and
+`check-wall-netlist`) fail on it in `make signoff` and are the two rows of
+`signoff/pending`. B1 fixes it.
 
 RTL freeze: commit 8805ccc ("Clock the pixel units' stage and capture gates
 from clk_core"). The outline that it fixes at 53% utilization and about 1.6:1
@@ -104,19 +113,19 @@ and the run that produced each. Runs are described under `runs/`.
 |------------------------------------------|--------------------------------|----------------------------------|----------------|
 | Throughput                               | at least 1.0 pixel per cycle   | 1.0                              | bench workload |
 | Pixel latency                            | constant, at most 22 cycles    | 20, constant                     | bench workload |
-| Setup, every corner and mode             | met after routing              | +0.090 ns (sign-off)             | r31            |
-| Hold, every corner and mode              | met after routing              | +0.046 ns (sign-off)             | r31            |
-| Clock insertion delay, clk_core          | at most 3.0 ns, slow, max RC   | 2.691 ns (0.309 ns margin)       | r31            |
-| Clock skew, clk_core                     | at most 0.6 ns, slow, max RC   | 0.532 ns (0.068 ns margin)       | r31            |
-| Clock port skew, clock-pin slew          | sign-off limits                | 0.357 of 0.5 ns, 96 of 150 ps    | r31            |
-| Slew and capacitance                     | Liberty limits                 | met; worst 0.490 ns, 58.4 fF     | r31            |
-| Idle standard-cell power                 | at most 15% of full load, slow | 14.6% (9.604 of 65.707 mW)       | r31            |
-| Idle standard-cell power, typical corner | reported beside the slow one   | 14.9% (12.048 of 80.975 mW)      | r31            |
-| Static IR drop                           | at most 3% per rail            | 0.136% (1.63 mV)                 | r31            |
-| DRC, LVS                                 | clean                          | clean                            | r31            |
-| Spare cells                              | 2%, five kinds, 150 um         | 2.82%, five kinds, 116.4 um      | r31            |
-| Histogram increment enable               | at least 1 ns setup slack      | 2.619 ns (1.619 ns margin)       | r31            |
-| Scan chains                              | eight, shift through each      | 705 x 6, 700, 114, all shift     | r31            |
+| Setup, every corner and mode             | met after routing              | +0.090 ns (sign-off)             | r33            |
+| Hold, every corner and mode              | met after routing              | +0.046 ns (sign-off)             | r33            |
+| Clock insertion delay, clk_core          | at most 3.0 ns, slow, max RC   | 2.691 ns (0.309 ns margin)       | r33            |
+| Clock skew, clk_core                     | at most 0.6 ns, slow, max RC   | 0.532 ns (0.068 ns margin)       | r33            |
+| Clock port skew, clock-pin slew          | sign-off limits                | 0.357 of 0.5 ns, 96 of 150 ps    | r33            |
+| Slew and capacitance                     | Liberty limits                 | met; worst 0.490 ns, 58.4 fF     | r33            |
+| Idle standard-cell power                 | at most 15% of full load, slow | 14.6% (9.604 of 65.707 mW)       | r33            |
+| Idle standard-cell power, typical corner | reported beside the slow one   | 14.9% (12.048 of 80.975 mW)      | r33            |
+| Static IR drop                           | at most 3% per rail            | 0.136% (1.63 mV)                 | r33            |
+| DRC, LVS                                 | clean                          | clean                            | r33            |
+| Spare cells                              | 2%, five kinds, 150 um         | 2.82%, five kinds, 116.4 um      | r33            |
+| Histogram increment enable               | at least 1 ns setup slack      | 2.619 ns (1.619 ns margin)       | r33            |
+| Scan chains                              | eight, shift through each      | 705 x 6, 700, 114, all shift     | r33            |
 | Cell count (estimate)                    | about 31,000                   | 49,723 logic cells at 8 bins     | r21 netlist    |
 
 ## Layout of the repository
@@ -132,7 +141,7 @@ and the run that produced each. Runs are described under `runs/`.
 | `signoff/`   | sign-off configuration and the list of open items               |
 | `doc/`       | specification, interface, integration notes, test plan, review   |
 | `runs/`      | table of runs and a record of each run that decided something    |
-| `eco/`       | revision B0 patches, cases, variant designs and make fragments   |
+| `eco/`       | revision B0 and B1 patches, cases, variant designs and make files |
 | `views/`     | reviewable hand-off views (LEF, Liberty, SDC, pin table)         |
 
 ## Tools
@@ -147,19 +156,21 @@ SIGNOFF PASS signs the block off.
     make ci
 
 This runs the model checks and the curve generator's unit test, the four-state
-reset simulation, the wall of four tiles on the RTL with the link fix of
-`eco/link_abandon.patch`, the sign-off's lock, design, bench, coverage and
+reset simulation, the wall of four tiles on the RTL of A0 with the link fix
+and on the RTL of both B1 variants, the B1 testbench's held-send case on the
+RTL of A0, b0 and b1, the comparison of B1's abstract and pin table with
+A0's, the sign-off's lock, design, bench, coverage and
 mutant checks, the flow through placement, the reserved-logic netlist check,
 the scan shift simulation through every chain, a check of the placed database
 for unconstrained endpoints, unmatched constraints, illegal macros and
 unconnected supplies, the sign-off's early check on the placed database, the
 floorplan check and the spare-cell check. Each own check in it except the
 model's arithmetic is also run once on a bad input that it must fail (the
-test plan, section 5.3, lists them). The bad inputs of the checks that only
-`make signoff` runs (`test-clock-check`, `test-idle-power-check`,
-`test-topmetal2-check` and the three of B0) are run by hand. `.ci/run`
-installs what it needs and calls it. A clean run took 14.3 minutes
-(commit a97b622, empty HOME).
+test plan, section 5.4, lists them), as is the exit rule of `make signoff`
+(`test-signoff-verdict-check`). The bad inputs of the checks that only
+`make signoff` runs are run there. `.ci/run` installs what it needs and
+calls it. A clean run took 18.3 minutes (commit df8d380, empty HOME,
+beside release run r33).
 
 Further checks of the project: `python3 model/check_model.py` (model arithmetic),
 `python3 model/gen_cases.py --check` (cases match the generator),
@@ -197,6 +208,19 @@ the sign-off and the own layout checks, for both variants, and
 a bad input (`test-eco-gates-check`, `test-base-layers-check`,
 `test-spares-b0-check`).
 
+Revision B1 is built by `make b1-rtl`, `make b1-synth` and
+`make b1-layout B1_VARIANT=b1` (or `b1_flag`) on the final database of its B0
+variant, and checked by `make check-eco-gates-b1` (the spares used since B0,
+all of change 3, at most 30), `make check-eco-timing` (worst setup and hold
+path through each new gate at the slow corner), `make check-base-layers`,
+`make check-spares-b0`, the wall (`make check-wall-b1`,
+`check-wall-netlist-b1` and the `-flag` targets) and
+`signoff run signoff/avezzano_tmo_b1.toml` (and `_b1_flag`);
+`make signoff-b1` runs all of them for both variants. The layout stage
+writes `b1_routing_changes.txt` (`scripts/routing_changes.py`), which lists
+the B0 nets that B1 rewired or that the router routed again. `make
+layout-png-b1` draws `runs/routed_b1.png`.
+
 The sign-off runs without the kit's extra DRC rules, as a release of a block
 over 10,000 cells does. The idle-power figures of the sign-off (20.5 mW on
 the workload) and of the own check differ because the sign-off averages
@@ -209,6 +233,15 @@ Margins remain small: setup +0.090 ns and hold +0.046 ns at sign-off, and
 the ECO's reroute has moved setup by up to 0.2 ns from its own estimate
 (runs r22 to r27). The B0 flag's worst path keeps +0.138 ns (b0) and
 +0.114 ns (b0_flag) at the slow corner (r29).
+
+Open: a ring reset in the one or two ring cycles after a node takes a
+request and before its core does loses the access, which the interface
+does not describe (R27); the wall on b1's final netlist takes about 10,700
+more setup cycles than on its RTL, for a reason not found (R28); the wall
+never stalls the output, never checks what an end tile sends on its outer
+link and never resets the ring during a LUT access that waits for its bank (test plan,
+section 7.4); the B1 held-send case is checked in `make ci` on its west
+failure only, and its east and header checks were seen to fail by hand.
 
 The sign-off limits plan 62,000 cells, twice the specification's estimate of
 31,000. The synthesized netlist holds 49,723 logic cells, and the
