@@ -285,22 +285,32 @@ test-idle-power-check:
 	@echo "cases: 1 passed, 0 failed"
 
 # Four tiles in a row against the wall model, RTL, after the committed
-# wall case is compared with a fresh run of its generator
+# wall case is compared with a fresh run of its generator. Each run that
+# make signoff records writes its failed items to a file named after its
+# target.
 WALL_DIR      = build/wall
 WALL_NETLIST ?= $(ECO_RESULTS)/6_final.v
+FAILED_ITEMS  = build/failed_items
 
 check-wall:
 	python3 model/wall_model.py --check
-	tests/wall/run.sh --work $(WALL_DIR)/rtl
+	tests/wall/run.sh --work $(WALL_DIR)/rtl --items $(FAILED_ITEMS)/$@.txt
 
 # Tile 2 with its west and east receive links swapped must fail on the
-# sets that it receives
+# sets that it receives. Its items must name links and not ring, which
+# passes. The frame stalls after the first wrong sets and the bench gives
+# up, so bench must be named as well.
 test-wall-check:
 	mkdir -p $(WALL_DIR)
+	rm -f $(WALL_DIR)/swapped_items.txt
 	python3 tests/wall/swap_links.py tests/wall/wall_tb.sv $(WALL_DIR)/swapped_tb.sv 2
-	! tests/wall/run.sh --bench $(WALL_DIR)/swapped_tb.sv --work $(WALL_DIR)/swapped > $(WALL_DIR)/swapped.log
+	! tests/wall/run.sh --bench $(WALL_DIR)/swapped_tb.sv --work $(WALL_DIR)/swapped \
+	  --items $(WALL_DIR)/swapped_items.txt > $(WALL_DIR)/swapped.log
 	grep -q "^FAIL links tile 2 west receive, set 0 word" $(WALL_DIR)/swapped.log
 	grep -q "^FAIL links tile 2 east receive, set 0 word" $(WALL_DIR)/swapped.log
+	grep -qx links $(WALL_DIR)/swapped_items.txt
+	grep -qx bench $(WALL_DIR)/swapped_items.txt
+	! grep -qx ring $(WALL_DIR)/swapped_items.txt
 	@echo "cases: 1 passed, 0 failed"
 
 # The wall on a copy of the RTL with the link fix of eco/, which A0
@@ -317,7 +327,7 @@ check-wall-fix:
 
 # The same wall of four final netlists with the kit's cell models
 check-wall-netlist:
-	tests/wall/run.sh --netlist $(WALL_NETLIST) --work $(WALL_DIR)/netlist
+	tests/wall/run.sh --netlist $(WALL_NETLIST) --work $(WALL_DIR)/netlist --items $(FAILED_ITEMS)/$@.txt
 
 # ----------------------------------------------------------------
 # Generated views
@@ -349,10 +359,15 @@ ci:
 	$(MAKE) test-link-abandon-check
 	$(MAKE) check-wall-b1
 	$(MAKE) check-wall-b1-flag
+	$(MAKE) b2-rtl
+	$(MAKE) check-wall-b2
+	$(MAKE) check-wall-b2-flag
 	$(MAKE) test-wall-reset-check
 	$(MAKE) test-wall-ring-check
-	$(MAKE) check-b1-views
-	$(MAKE) test-b1-views-check
+	$(MAKE) check-respin-views
+	$(MAKE) test-respin-views-check
+	$(MAKE) check-core-reset-split
+	$(MAKE) test-core-reset-split-check
 	$(MAKE) test-signoff-verdict-check
 	$(MAKE) function
 	$(MAKE) place
@@ -388,29 +403,34 @@ OWN_CHECKS    = check-model check-fourstate check-fourstate-synth check-reserved
 # the committed ones with them, so they extract the database themselves.
 # Revision B0's two variants follow on A0's final database
 # (signoff-b0 in eco/b0_layout.mk).
-.PHONY: signoff signoff-a0 signoff-b0-part signoff-b1-part signoff-bad-inputs test-signoff-verdict-check
+.PHONY: signoff signoff-a0 signoff-b0-part signoff-b1-part signoff-b2-part signoff-bad-inputs \
+        test-signoff-verdict-check
 SIGNOFF_FAILURES = build/signoff_failures.txt
 SIGNOFF_LISTED  ?= signoff/pending
-SIGNOFF_NAMES    = avezzano_tmo avezzano_tmo_b0 avezzano_tmo_b0_flag avezzano_tmo_b1 avezzano_tmo_b1_flag
+SIGNOFF_NAMES    = avezzano_tmo avezzano_tmo_b0 avezzano_tmo_b0_flag avezzano_tmo_b1 avezzano_tmo_b1_flag \
+                   avezzano_tmo_b2 avezzano_tmo_b2_flag
 
 # Each failing step is written to the failures file as its revision and
-# name. A part that failed without naming a step is written as a whole,
-# which no row can list. B1 runs beside B0, and each B1 variant's layout
-# waits for a fresh final database of its B0 variant.
+# name, followed by the items that failed where the step writes them
+# (a0 check-wall abandon links ring). A part that failed without naming
+# a step is written as a whole, which no row can list. B1 and B2 run
+# beside B0, and each of their variants' layouts waits for a fresh final
+# database of the variant that it is laid out on.
 signoff:
 	mkdir -p build
 	rm -f $(SIGNOFF_FAILURES)
 	$(MAKE) signoff-a0 || { grep -qs '^a0 ' $(SIGNOFF_FAILURES) || echo "a0 signoff-a0" >> $(SIGNOFF_FAILURES); }
-	touch $(B1_WAIT_STAMP)
-	$(MAKE) -j 3 --output-sync=target signoff-b0-part signoff-b1-part signoff-bad-inputs B1_WAIT=1
+	touch $(RESPIN_WAIT_STAMP)
+	$(MAKE) -j 4 --output-sync=target signoff-b0-part signoff-b1-part signoff-b2-part signoff-bad-inputs \
+	  RESPIN_WAIT=1
 	python3 scripts/signoff_verdict.py --failures $(SIGNOFF_FAILURES) --listed $(SIGNOFF_LISTED) \
 	  --reports build/signoff $(SIGNOFF_NAMES)
 
 signoff-b0-part:
 	$(MAKE) signoff-b0 || { grep -qs '^b0' $(SIGNOFF_FAILURES) || echo "b0 signoff-b0" >> $(SIGNOFF_FAILURES); }
 
-signoff-b1-part:
-	$(MAKE) signoff-b1 || { grep -qs '^b1' $(SIGNOFF_FAILURES) || echo "b1 signoff-b1" >> $(SIGNOFF_FAILURES); }
+signoff-b1-part signoff-b2-part: signoff-%-part:
+	$(MAKE) signoff-$* || { grep -qs '^$*' $(SIGNOFF_FAILURES) || echo "$* signoff-$*" >> $(SIGNOFF_FAILURES); }
 
 # The bad inputs of the own checks that need A0's final database and its
 # sign-off extraction
@@ -429,31 +449,56 @@ signoff-a0:
 	signoff run signoff/avezzano_tmo.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || \
 	  { echo "a0 signoff" >> $(SIGNOFF_FAILURES); status=1; }; \
 	for check in $(OWN_CHECKS); do \
+	  rm -f $(FAILED_ITEMS)/$$check.txt; \
 	  $(MAKE) $$check PLACED=$(FINAL) CLOCK_ODB=$(FINAL) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	    SPARES_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	    POWER_ODB=$(FINAL) TOPMETAL2_GDS=$(ECO_RESULTS)/6_final.gds || \
-	    { echo "FAIL  $$check"; echo "a0 $$check" >> $(SIGNOFF_FAILURES); status=1; }; \
+	    { echo "FAIL  $$check"; echo a0 $$check $$(cat $(FAILED_ITEMS)/$$check.txt 2> /dev/null) >> $(SIGNOFF_FAILURES); \
+	      status=1; }; \
 	done; \
 	exit $$status
 
-# Sign-off verdicts all PASS with the listed A0 wall runs failing must
-# pass, and an own check of B1 failing beside them must not.
+# Sign-off verdicts all PASS with A0's wall runs failing on the listed
+# items must pass. Each of these must not: an own check of B1 failing
+# beside them, A0's wall also failing on pixels, on the bench, or with
+# no items named, and a listed item that passed.
 VERDICT_CASE = build/verdict_case
+VERDICT      = python3 scripts/signoff_verdict.py --listed $(SIGNOFF_LISTED) --reports $(VERDICT_CASE)/reports \
+               $(SIGNOFF_NAMES) --failures
 
 test-signoff-verdict-check:
 	rm -rf $(VERDICT_CASE)
 	for name in $(SIGNOFF_NAMES); do \
 	  mkdir -p $(VERDICT_CASE)/reports/$$name && echo '{"verdict": "PASS"}' > $(VERDICT_CASE)/reports/$$name/report.json; \
 	done
-	printf 'a0 check-wall\na0 check-wall-netlist\n' > $(VERDICT_CASE)/failures_listed.txt
-	python3 scripts/signoff_verdict.py --failures $(VERDICT_CASE)/failures_listed.txt --listed $(SIGNOFF_LISTED) \
-	  --reports $(VERDICT_CASE)/reports $(SIGNOFF_NAMES) > $(VERDICT_CASE)/listed.log
-	grep -q "^LISTED  a0 check-wall: R24" $(VERDICT_CASE)/listed.log
-	printf 'a0 check-wall\na0 check-wall-netlist\nb1 check-wall-b1\n' > $(VERDICT_CASE)/failures_unlisted.txt
-	! python3 scripts/signoff_verdict.py --failures $(VERDICT_CASE)/failures_unlisted.txt --listed $(SIGNOFF_LISTED) \
-	  --reports $(VERDICT_CASE)/reports $(SIGNOFF_NAMES) > $(VERDICT_CASE)/unlisted.log
-	grep -q "^FAIL  b1 check-wall-b1: failed and not listed" $(VERDICT_CASE)/unlisted.log
-	@echo "cases: 2 passed, 0 failed"
+
+	printf 'a0 check-wall abandon links ring\na0 check-wall-netlist abandon links ring\n' > $(VERDICT_CASE)/listed.txt
+	$(VERDICT) $(VERDICT_CASE)/listed.txt > $(VERDICT_CASE)/listed.log
+	grep -q "^LISTED  a0 check-wall ring: R24" $(VERDICT_CASE)/listed.log
+	test "$$(grep -c '^LISTED  ' $(VERDICT_CASE)/listed.log)" -eq 6
+
+	printf 'a0 check-wall abandon links ring\na0 check-wall-netlist abandon links ring\nb1 check-wall-b1 links\n' \
+	  > $(VERDICT_CASE)/unlisted.txt
+	! $(VERDICT) $(VERDICT_CASE)/unlisted.txt > $(VERDICT_CASE)/unlisted.log
+	grep -q "^FAIL  b1 check-wall-b1 links: failed and not listed" $(VERDICT_CASE)/unlisted.log
+
+	printf 'a0 check-wall abandon links pixels ring\na0 check-wall-netlist abandon links ring\n' > $(VERDICT_CASE)/pixels.txt
+	! $(VERDICT) $(VERDICT_CASE)/pixels.txt > $(VERDICT_CASE)/pixels.log
+	grep -q "^FAIL  a0 check-wall pixels: failed and not listed" $(VERDICT_CASE)/pixels.log
+
+	printf 'a0 check-wall abandon bench links ring\na0 check-wall-netlist abandon links ring\n' > $(VERDICT_CASE)/bench.txt
+	! $(VERDICT) $(VERDICT_CASE)/bench.txt > $(VERDICT_CASE)/bench.log
+	grep -q "^FAIL  a0 check-wall bench: the run could not be judged" $(VERDICT_CASE)/bench.log
+
+	printf 'a0 check-wall\na0 check-wall-netlist abandon links ring\n' > $(VERDICT_CASE)/no_items.txt
+	! $(VERDICT) $(VERDICT_CASE)/no_items.txt > $(VERDICT_CASE)/no_items.log
+	grep -q "^FAIL  a0 check-wall: failed and not listed" $(VERDICT_CASE)/no_items.log
+
+	printf 'a0 check-wall abandon links ring\na0 check-wall-netlist links ring\n' > $(VERDICT_CASE)/passed.txt
+	! $(VERDICT) $(VERDICT_CASE)/passed.txt > $(VERDICT_CASE)/passed.log
+	grep -q "^FAIL  a0 check-wall-netlist abandon: listed but passed, so its row must be removed" \
+	  $(VERDICT_CASE)/passed.log
+	@echo "cases: 6 passed, 0 failed"
 
 clean:
 	rm -rf $(WORK_HOME)
@@ -467,6 +512,8 @@ include eco/b0.mk
 include eco/b0_layout.mk
 include eco/checks.mk
 include eco/b1.mk
-include eco/b1_layout.mk
+include eco/b2.mk
+include eco/respin_layout.mk
 include eco/b1_tests.mk
+include eco/b2_tests.mk
 include tests/wall/wall.mk

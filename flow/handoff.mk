@@ -14,6 +14,7 @@ HANDOFF_ODB       ?= build/flow/results/ihp-sg13g2/avezzano_tmo/eco/6_final.odb
 HANDOFF_GDS       ?= $(patsubst %.odb,%.gds,$(HANDOFF_ODB))
 HANDOFF_SPEF_DIR  ?= build/signoff/$(HANDOFF_TAG)/parasitics
 HANDOFF_ECO       ?= flow/scripts/eco.tcl
+HANDOFF_ECO_LIBS  ?=
 HANDOFF_FUNC_SDC  ?= flow/constraints/avezzano_tmo.sdc
 HANDOFF_SHIFT_SDC ?= flow/constraints/shift.sdc
 
@@ -93,8 +94,10 @@ $(HANDOFF_SOURCE): FORCE
 $(HANDOFF_BASE).gds: $(HANDOFF_GDS) $(HANDOFF_SOURCE)
 	cp $(HANDOFF_GDS) $@
 
-$(HANDOFF_BASE)_eco.tcl: $(HANDOFF_ECO) $(HANDOFF_SOURCE)
+# Procedures that the ECO script sources go beside it under their own names
+$(HANDOFF_BASE)_eco.tcl: $(HANDOFF_ECO) $(HANDOFF_ECO_LIBS) $(HANDOFF_SOURCE)
 	cp $(HANDOFF_ECO) $@
+	$(if $(HANDOFF_ECO_LIBS),cp $(HANDOFF_ECO_LIBS) $(@D)/)
 
 $(HANDOFF_LAYOUT) &: $(HANDOFF_ODB) $(HANDOFF_SOURCE) flow/scripts/handoff_views.tcl
 	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_BASE=$(HANDOFF_BASE) \

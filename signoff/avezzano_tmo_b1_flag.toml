@@ -108,7 +108,7 @@ reason = "each reset is asserted asynchronously and released through a two-flop 
 scheme = "reset"
 from   = ["u_reset_sync_core.rst_sync"]
 modes  = ["func"]
-reason = "the synchronized core reset clears the ring bridge's core-ready flag at once, and its release reaches clk_ring through a two-flop reset synchronizer"
+reason = "the release of the synchronized core reset reaches clk_ring through the ring bridge's two-flop reset synchronizer; its assertion clears that synchronizer at once and reaches the ring-side state machine unsynchronized (design review R29, mended in revision B2)"
 
 [[crossing]]
 scheme = "synchroniser"

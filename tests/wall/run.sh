@@ -13,6 +13,7 @@ cd "$(dirname "$0")/../.."
 give_up() {
     echo "FAIL $1"
     echo "0 passed, 1 failed"
+    if [ -n "$items" ]; then echo bench > "$items"; fi
     exit 1
 }
 
@@ -21,6 +22,7 @@ rtl_dir=""
 netlist=""
 name=""
 work=""
+items=""
 case_dir=tests/cases/wall
 qdelay=0.1
 jobs=4
@@ -33,6 +35,7 @@ while [ $# -gt 0 ]; do
         --netlist)  netlist="$(here "$2")"; shift 2 ;;
         --name)     name="$2"; shift 2 ;;
         --work)     work="$(here "$2")"; shift 2 ;;
+        --items)    items="$(here "$2")"; shift 2 ;;
         --case|--case-dir) case_dir="$(here "$2")"; shift 2 ;;
         --plusarg)  plusargs+=("$2"); shift 2 ;;
         --qdelay)   qdelay="$2"; shift 2 ;;
@@ -46,6 +49,13 @@ if [ -z "$name" ]; then
 fi
 work="${work:-build/wall/$name}"
 mkdir -p "$work"
+
+# The item bench stands until the summary is read, so a run that stops
+# early for any reason can never pass as a listed failure.
+if [ -n "$items" ]; then
+    mkdir -p "$(dirname "$items")"
+    echo bench > "$items"
+fi
 
 for file in "$bench" ${netlist:+"$netlist"}; do
     [ -f "$file" ] || give_up "$file not found"
@@ -128,6 +138,30 @@ if [ -z "$summary" ]; then
     give_up "no summary, simulation exit $status (see $work/run.log)"
 fi
 echo "$summary"
-if [ "$status" -ne 0 ] || [[ "$summary" != *" passed, 0 failed" ]]; then
+
+# ----------------------------------------------------------------
+# Failed items
+# ----------------------------------------------------------------
+
+# Only the summary lines count. A bench failure, a simulator error or a
+# failed count that the summary lines do not account for adds the item
+# bench, which no row can list.
+mapfile -t failed < <(sed -nE 's/^FAIL ([A-Za-z0-9_]+) ([0-9]+ of [0-9]+ compared|nothing compared)$/\1/p' "$work/run.log")
+if grep -q '^FAIL bench ' "$work/run.log"; then
+    failed+=(bench)
+fi
+failed_count="${summary#*, }"
+failed_count="${failed_count% failed}"
+if [ "$status" -ne 0 ] || [ "${#failed[@]}" -ne "$failed_count" ]; then
+    failed+=(bench)
+fi
+mapfile -t failed < <(printf '%s\n' "${failed[@]}" | sed '/^$/d' | LC_ALL=C sort -u)
+echo "Failed items: ${failed[*]:-none}"
+if [ -n "$items" ]; then
+    : > "$items"
+    if [ "${#failed[@]}" -gt 0 ]; then printf '%s\n' "${failed[@]}" > "$items"; fi
+fi
+
+if [ "$status" -ne 0 ] || [ "${#failed[@]}" -gt 0 ] || [[ "$summary" != *" passed, 0 failed" ]]; then
     exit 1
 fi

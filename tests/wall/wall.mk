@@ -1,11 +1,13 @@
 # ----------------------------------------------------------------
-# wall.mk    Wall runs of revision B1 and the reset bad inputs
+# wall.mk    Wall runs of revisions B1 and B2, reset bad inputs
 # ----------------------------------------------------------------
 
 .PHONY: check-wall-b1 check-wall-b1-flag check-wall-netlist-b1 check-wall-netlist-b1-flag \
+        check-wall-b2 check-wall-b2-flag check-wall-netlist-b2 check-wall-netlist-b2-flag \
         test-wall-reset-check test-wall-ring-check
 
-WALL_DIR ?= build/wall
+WALL_DIR     ?= build/wall
+FAILED_ITEMS ?= build/failed_items
 
 # Patched RTL from make b1-rtl and final netlists of the B1 layout
 WALL_B1_RTL          ?= build/b1/rtl
@@ -18,21 +20,50 @@ WALL_NETLIST_B1_FLAG ?= build/flow/results/ihp-sg13g2/avezzano_tmo/b1_flag/6_fin
 # ----------------------------------------------------------------
 
 # Each variant against its own wall case, after every committed wall
-# case is compared with a fresh run of its generator
+# case is compared with a fresh run of its generator. The failed items
+# go to a file named after the target, for make signoff.
 check-wall-b1:
 	python3 model/wall_model.py --check
-	tests/wall/run.sh --rtl $(WALL_B1_RTL) --case tests/cases/wall_b1 --work $(WALL_DIR)/b1
+	tests/wall/run.sh --rtl $(WALL_B1_RTL) --case tests/cases/wall_b1 --work $(WALL_DIR)/b1 \
+	  --items $(FAILED_ITEMS)/$@.txt
 
 check-wall-b1-flag:
 	python3 model/wall_model.py --check
-	tests/wall/run.sh --rtl $(WALL_B1_FLAG_RTL) --case tests/cases/wall_b1_flag --work $(WALL_DIR)/b1_flag
+	tests/wall/run.sh --rtl $(WALL_B1_FLAG_RTL) --case tests/cases/wall_b1_flag --work $(WALL_DIR)/b1_flag \
+	  --items $(FAILED_ITEMS)/$@.txt
 
 check-wall-netlist-b1:
-	tests/wall/run.sh --netlist $(WALL_NETLIST_B1) --case tests/cases/wall_b1 --work $(WALL_DIR)/netlist_b1
+	tests/wall/run.sh --netlist $(WALL_NETLIST_B1) --case tests/cases/wall_b1 --work $(WALL_DIR)/netlist_b1 \
+	  --items $(FAILED_ITEMS)/$@.txt
 
 check-wall-netlist-b1-flag:
 	tests/wall/run.sh --netlist $(WALL_NETLIST_B1_FLAG) --case tests/cases/wall_b1_flag \
-	  --work $(WALL_DIR)/netlist_b1_flag
+	  --work $(WALL_DIR)/netlist_b1_flag --items $(FAILED_ITEMS)/$@.txt
+
+# B2 works as B1 apart from the two ring cycles of its core-ready
+# synchronizer, so each variant runs the case of its B1 variant.
+WALL_B2_RTL          ?= build/b2/rtl
+WALL_B2_FLAG_RTL     ?= build/b2_flag/rtl
+WALL_NETLIST_B2      ?= build/flow/results/ihp-sg13g2/avezzano_tmo/b2/6_final.v
+WALL_NETLIST_B2_FLAG ?= build/flow/results/ihp-sg13g2/avezzano_tmo/b2_flag/6_final.v
+
+check-wall-b2:
+	python3 model/wall_model.py --check
+	tests/wall/run.sh --rtl $(WALL_B2_RTL) --case tests/cases/wall_b1 --work $(WALL_DIR)/b2 \
+	  --items $(FAILED_ITEMS)/$@.txt
+
+check-wall-b2-flag:
+	python3 model/wall_model.py --check
+	tests/wall/run.sh --rtl $(WALL_B2_FLAG_RTL) --case tests/cases/wall_b1_flag --work $(WALL_DIR)/b2_flag \
+	  --items $(FAILED_ITEMS)/$@.txt
+
+check-wall-netlist-b2:
+	tests/wall/run.sh --netlist $(WALL_NETLIST_B2) --case tests/cases/wall_b1 --work $(WALL_DIR)/netlist_b2 \
+	  --items $(FAILED_ITEMS)/$@.txt
+
+check-wall-netlist-b2-flag:
+	tests/wall/run.sh --netlist $(WALL_NETLIST_B2_FLAG) --case tests/cases/wall_b1_flag \
+	  --work $(WALL_DIR)/netlist_b2_flag --items $(FAILED_ITEMS)/$@.txt
 
 # ----------------------------------------------------------------
 # Bad inputs of the reset checks

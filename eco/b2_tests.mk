@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------
+# b2_tests.mk    Core reset split checks of the ring bridge
+# ----------------------------------------------------------------
+
+B2_RTL      ?= build/b2/rtl
+B2_FLAG_RTL ?= build/b2_flag/rtl
+SPLIT_DIR   ?= build/bridge
+
+SPLIT_HANG = ^FAIL response no response to the pending access within [0-9]* ring cycles,
+
+.PHONY: check-core-reset-split check-core-reset-split-flag test-core-reset-split-check
+
+# Every ring flop of the bridge split between the old and the new
+# core_ready at a core reset edge
+check-core-reset-split: b2-rtl
+	tests/bridge/run.sh --rtl $(B2_RTL) --work $(SPLIT_DIR)/b2
+
+check-core-reset-split-flag: b2-rtl
+	tests/bridge/run.sh --rtl $(B2_FLAG_RTL) --work $(SPLIT_DIR)/b2_flag
+
+# The A0 bridge reads core_ready straight into its state machine and must
+# fail on a pending access that is never answered
+test-core-reset-split-check:
+	mkdir -p $(SPLIT_DIR)
+	! tests/bridge/run.sh --rtl rtl --work $(SPLIT_DIR)/a0 > $(SPLIT_DIR)/a0.log
+	grep -q "$(SPLIT_HANG)" $(SPLIT_DIR)/a0.log
+	@echo "cases: 1 passed, 0 failed"
