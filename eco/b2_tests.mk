@@ -6,7 +6,8 @@ B2_RTL      ?= build/b2/rtl
 B2_FLAG_RTL ?= build/b2_flag/rtl
 SPLIT_DIR   ?= build/bridge
 
-SPLIT_HANG = ^FAIL response no response to the pending access within [0-9]* ring cycles,
+SPLIT_HANG  = ^FAIL response no response to the pending access within [0-9]* ring cycles,
+SPLIT_EARLY = ^FAIL release core_ready 1,
 
 .PHONY: check-core-reset-split check-core-reset-split-flag test-core-reset-split-check
 
@@ -19,9 +20,19 @@ check-core-reset-split-flag: b2-rtl
 	tests/bridge/run.sh --rtl $(B2_FLAG_RTL) --work $(SPLIT_DIR)/b2_flag
 
 # The A0 bridge reads core_ready straight into its state machine and must
-# fail on a pending access that is never answered
-test-core-reset-split-check:
+# fail on a pending access that is never answered. B2 with rst_meta out of
+# the core reset raises core_ready at the first ring edge after the release
+# and must fail on it.
+test-core-reset-split-check: b2-rtl
 	mkdir -p $(SPLIT_DIR)
 	! tests/bridge/run.sh --rtl rtl --work $(SPLIT_DIR)/a0 > $(SPLIT_DIR)/a0.log
 	grep -q "$(SPLIT_HANG)" $(SPLIT_DIR)/a0.log
-	@echo "cases: 1 passed, 0 failed"
+	rm -rf $(SPLIT_DIR)/rst_meta
+	mkdir -p $(SPLIT_DIR)/rst_meta
+	cp -r $(B2_RTL) $(SPLIT_DIR)/rst_meta/rtl
+	patch -d $(SPLIT_DIR)/rst_meta/rtl -p1 -s --fuzz=0 --no-backup-if-mismatch \
+	  < tests/cases/unit_mutants/rst_meta_unreset.patch
+	! tests/bridge/run.sh --rtl $(SPLIT_DIR)/rst_meta/rtl --work $(SPLIT_DIR)/rst_meta/run \
+	  > $(SPLIT_DIR)/rst_meta.log
+	grep -q "$(SPLIT_EARLY)" $(SPLIT_DIR)/rst_meta.log
+	@echo "cases: 2 passed, 0 failed"

@@ -79,3 +79,35 @@ avezzano_tmo_b1_flag,setup_slack_ns,0.090345
 avezzano_tmo_b1_flag,synth_cells,103056
 avezzano_tmo_b1_flag,timed_endpoints,29726
 avezzano_tmo_b1_flag,wire_length_um,3.6834e+06
+avezzano_tmo_b2,bench_cycles,412423
+avezzano_tmo_b2,bench_latency_cycles,20
+avezzano_tmo_b2,bench_pixels_per_cycle,1
+avezzano_tmo_b2,cell_area_um2,986036
+avezzano_tmo_b2,core_area_um2,3.28013e+06
+avezzano_tmo_b2,die_area_um2,3.36139e+06
+avezzano_tmo_b2,excepted_endpoints,2318
+avezzano_tmo_b2,exceptions,15
+avezzano_tmo_b2,hold_slack_ns,0.046106
+avezzano_tmo_b2,max_delays_ns,47.518
+avezzano_tmo_b2,period_ns,7.518
+avezzano_tmo_b2,power_mw,20.5446
+avezzano_tmo_b2,setup_slack_ns,0.09022
+avezzano_tmo_b2,synth_cells,102679
+avezzano_tmo_b2,timed_endpoints,29736
+avezzano_tmo_b2,wire_length_um,3.69189e+06
+avezzano_tmo_b2_flag,bench_cycles,412423
+avezzano_tmo_b2_flag,bench_latency_cycles,20
+avezzano_tmo_b2_flag,bench_pixels_per_cycle,1
+avezzano_tmo_b2_flag,cell_area_um2,986036
+avezzano_tmo_b2_flag,core_area_um2,3.28013e+06
+avezzano_tmo_b2_flag,die_area_um2,3.36139e+06
+avezzano_tmo_b2_flag,excepted_endpoints,2318
+avezzano_tmo_b2_flag,exceptions,15
+avezzano_tmo_b2_flag,hold_slack_ns,0.046108
+avezzano_tmo_b2_flag,max_delays_ns,47.518
+avezzano_tmo_b2_flag,period_ns,7.518
+avezzano_tmo_b2_flag,power_mw,20.5424
+avezzano_tmo_b2_flag,setup_slack_ns,0.090266
+avezzano_tmo_b2_flag,synth_cells,103000
+avezzano_tmo_b2_flag,timed_endpoints,29734
+avezzano_tmo_b2_flag,wire_length_um,3.684e+06

@@ -15,7 +15,8 @@ run, variant, path = sys.argv[1:]
 with open(path) as source:
     report = json.load(source)
 
-print(f"Run {run}, variant {variant}, signoff run --release: verdicts and figures "
+command = "signoff run --release" if report["release"] else "signoff run"
+print(f"Run {run}, variant {variant}, {command}: verdicts and figures "
       f"from its report.json (scripts/signoff_excerpt.py)")
 
 for name, check in report["checks"].items():

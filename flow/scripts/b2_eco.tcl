@@ -11,11 +11,12 @@ set eco_label  B2
 set eco_change 4
 source [file join [file dirname [info script]] spare_eco.tcl]
 
-# Loads of a net, looking through buffers
+# Functional loads of a net, looking through buffers. A scan input
+# belongs to the chain, not to the logic.
 proc loads_of {net} {
   set found {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
     set inst [$iterm getInst]
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       lappend found {*}[loads_of [[output_of $inst] getNet]]

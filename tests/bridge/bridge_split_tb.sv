@@ -14,6 +14,7 @@ module bridge_split_tb;
   localparam real CORE_PERIOD    = 7.518;
   localparam real SKEW           = 0.1;
   localparam real RESET_MIN_NS   = 160.0;
+  localparam real RELEASE_MARGIN = 1.0;
   localparam int  START_EDGE     = 8;
   localparam int  EDGES_BEFORE   = 2;
   localparam int  EDGES_AFTER    = 2;
@@ -280,8 +281,9 @@ module bridge_split_tb;
   localparam int CHECK_OUTCOME   = 2;
   localparam int CHECK_STRAY     = 3;
   localparam int CHECK_RECOVERY  = 4;
-  localparam int CHECK_SWEEP     = 5;
-  localparam int CHECKS          = 6;
+  localparam int CHECK_RELEASE   = 5;
+  localparam int CHECK_SWEEP     = 6;
+  localparam int CHECKS          = 7;
 
   int    passes     [CHECKS];
   int    failures   [CHECKS];
@@ -296,6 +298,7 @@ module bridge_split_tb;
     check_name[CHECK_OUTCOME]   = "outcome";
     check_name[CHECK_STRAY]     = "stray";
     check_name[CHECK_RECOVERY]  = "recovery";
+    check_name[CHECK_RELEASE]   = "release";
     check_name[CHECK_SWEEP]     = "sweep";
     for (int k = 0; k < CHECKS; k++) begin
       passes[k]   = 0;
@@ -405,6 +408,9 @@ module bridge_split_tb;
   int               combination;
   int               combinations;
   bit               released;
+  bit               check_ready;
+  logic             ready_first;
+  logic             ready_second;
   bit               split_missed;
   int               split_state;
   logic [FLOPS-1:0] split_diff;
@@ -412,6 +418,10 @@ module bridge_split_tb;
 
   function automatic real edge_time(input int n);
     return t0 + RING_PERIOD / 2.0 + n * RING_PERIOD;
+  endfunction
+
+  function automatic int edge_after(input real t);
+    return $rtoi($floor((t - edge_time(0)) / RING_PERIOD)) + 1;
   endfunction
 
   function automatic int state_now(input logic [1:0] state, input logic start, input logic done,
@@ -440,6 +450,8 @@ module bridge_split_tb;
     logic [FLOPS-1:0] value;
     int               bit_count;
     int               choice;
+    real              fall_time;
+    int               next_edge;
 
     #(edge_time(split_edge) - SKEW - $realtime);
     split_state = state_now(env[0].dut.ring_state, ring_start, env[0].dut.ring_done,
@@ -486,6 +498,24 @@ module bridge_split_tb;
     @(posedge clk_core);
     rst_core_n <= 2'b11;
     released = 1;
+
+    // core_ready as loaded by the next two ring edges. A release within
+    // RELEASE_MARGIN of a ring edge may be taken by either edge, and a
+    // reset that spans no ring edge is shorter than any legal one, so
+    // neither is checked.
+    fall_time   = edge_time(split_edge) + (continuing ? SKEW : -SKEW);
+    next_edge   = edge_after($realtime);
+    check_ready = edge_after(fall_time) < next_edge &&
+                  $realtime - edge_time(next_edge - 1) >= RELEASE_MARGIN &&
+                  edge_time(next_edge) - $realtime >= RELEASE_MARGIN;
+    if (check_ready) begin
+      @(posedge clk_ring);
+      #(SKEW);
+      ready_first = continuing ? env[1].dut.core_ready : env[0].dut.core_ready;
+      @(posedge clk_ring);
+      #(SKEW);
+      ready_second = continuing ? env[1].dut.core_ready : env[0].dut.core_ready;
+    end
   endtask
 
   // ----------------------------------------------------------------
@@ -513,6 +543,9 @@ module bridge_split_tb;
     abandon      = 0;
     split_missed = 0;
     released     = !reset;
+    check_ready  = 0;
+    ready_first  = 1'bx;
+    ready_second = 1'bx;
     outstanding  = 0;
     access       = SLOT_NONE;
     strays       = 0;
@@ -664,6 +697,13 @@ module bridge_split_tb;
       end
       if (why == "") hit(CHECK_RECOVERY);
       else miss(CHECK_RECOVERY, $sformatf("%s, %s", why, trial));
+    end
+
+    // core_ready after the release
+    if (check_ready) begin
+      if (ready_first === 1'b0 && ready_second === 1'b1) hit(CHECK_RELEASE);
+      else miss(CHECK_RELEASE, $sformatf("core_ready %b, %b at the first and second ring edges after the release, %s",
+                                         ready_first, ready_second, trial));
     end
   endtask
 
