@@ -238,24 +238,81 @@ cases below. R24 is carried into B1 as change 3.
 |      | low across a build of the      |          | release.                       | ci``.                                |
 |      | tile.                          |          |                                |                                      |
 +------+--------------------------------+----------+--------------------------------+--------------------------------------+
-| R27  | A ring reset in the one or two | Minor    | None in the design. The        | Open. The wall resets the ring four  |
-|      | ring cycles after a node takes |          | Avezzano-TMO Interface,        | ring edges after the last flit.      |
-|      | a request and before its core  |          | section 5.2, does not tell     |                                      |
-|      | does loses the access, where   |          | this window apart from an      |                                      |
-|      | the interface describes only   |          | access pending in the core.    |                                      |
-|      | an access pending in the core. |          |                                |                                      |
+| R27  | A ring reset less than three   | Minor    | None in the design. The        | Closed by the window given in the    |
+|      | ring cycles and one core cycle |          | Avezzano-TMO Interface,        | Avezzano-TMO Interface, section 5.2. |
+|      | (about 128 ns) after a node    |          | section 5.2, gives the window  | The wall resets the ring four ring   |
+|      | takes a request's last flit    |          | in which an access may be      | edges after the last flit.           |
+|      | drops the access before its    |          | dropped before the core starts |                                      |
+|      | core starts it, where the      |          | it.                            |                                      |
+|      | interface described only an    |          |                                |                                      |
+|      | access pending in the core.    |          |                                |                                      |
 +------+--------------------------------+----------+--------------------------------+--------------------------------------+
 | R28  | The wall on b1's final netlist | Minor    | None yet. The wall passes.     | Open. Avezzano-TMO Test Plan,        |
 |      | took 248,060 setup cycles      |          |                                | section 7.4.                         |
-|      | against 237,360 on b1's RTL,   |          |                                |                                      |
-|      | while A0's netlist and RTL     |          |                                |                                      |
-|      | matched. The cause is not      |          |                                |                                      |
+|      | against 237,360 on b1's RTL.   |          |                                |                                      |
+|      | In run r34 A0's netlist took   |          |                                |                                      |
+|      | 258,339 against 247,192 on its |          |                                |                                      |
+|      | RTL, and b2 and b2_flag show   |          |                                |                                      |
+|      | the same gaps, so the gap is   |          |                                |                                      |
+|      | not B1's. The cause is not     |          |                                |                                      |
 |      | known.                         |          |                                |                                      |
 +------+--------------------------------+----------+--------------------------------+--------------------------------------+
 
-5 Open Items
+5 Findings of Revision B2
+=========================
+
+A case built from the interface's reset rules and a reading of the verdict
+of ``make signoff`` found the first two cases below, and a search for the
+first's kind of crossing elsewhere found the third. R29 is carried into B2
+as change 4.
+
++------+--------------------------------+----------+--------------------------------+--------------------------------------+
+| ID   | Failing case                   | Severity | Fix                            | Covered by                           |
++======+================================+==========+================================+======================================+
+| R29  | In A0 the ring side's state    | Serious  | The state machine reads the    | ``make check-core-reset-split`` on   |
+|      | machine read the core-ready    |          | flag only through a two-flop   | B2's RTL and its bad input on A0's   |
+|      | flag, which the core reset     |          | synchronizer on the free ring  | (``make ci``). Revision B2 signed    |
+|      | clears at any point of the     |          | clock, change 4 of revision    | off in run r34.                      |
+|      | ring clock period, in four     |          | B2. A0, B0 and B1 keep the     |                                      |
+|      | flip-flops. A fall inside the  |          | fault as released.             |                                      |
+|      | setup and hold window of a     |          |                                |                                      |
+|      | ring edge could leave the      |          |                                |                                      |
+|      | state machine idle with no     |          |                                |                                      |
+|      | response sent: the node then   |          |                                |                                      |
+|      | drops every request to the     |          |                                |                                      |
+|      | tile, and the master stops     |          |                                |                                      |
+|      | until a ring reset. The split  |          |                                |                                      |
+|      | bench shows a read with no     |          |                                |                                      |
+|      | response on A0's RTL.          |          |                                |                                      |
++------+--------------------------------+----------+--------------------------------+--------------------------------------+
+| R30  | ``make signoff`` accepted a    | Minor    | Each wall run writes its       | ``make test-signoff-verdict-check``  |
+|      | failure of A0's wall as listed |          | failed items, the listed rows  | in ``make ci``, whose six cases      |
+|      | whatever item of the wall      |          | name the items, and the        | include A0's wall failing on pixels  |
+|      | failed, so a pixel failure of  |          | verdict accepts a failing step | too.                                 |
+|      | A0 would have passed as the    |          | only where every failed item   |                                      |
+|      | link fault of R24.             |          | is listed. A run that cannot   |                                      |
+|      |                                |          | be judged is never accepted.   |                                      |
++------+--------------------------------+----------+--------------------------------+--------------------------------------+
+| R31  | A tile's core reset clears its | Minor    | None yet.                      | Open.                                |
+|      | link outputs (``tx_valid`` and |          |                                |                                      |
+|      | ``rx_ready``) at once, and the |          |                                |                                      |
+|      | neighbour, on the same clock   |          |                                |                                      |
+|      | but its own reset, samples     |          |                                |                                      |
+|      | them as data. A reset that     |          |                                |                                      |
+|      | falls inside the setup window  |          |                                |                                      |
+|      | of a ``clk_core`` edge could   |          |                                |                                      |
+|      | split the neighbour's          |          |                                |                                      |
+|      | flip-flops that read them.     |          |                                |                                      |
+|      | This follows from the          |          |                                |                                      |
+|      | structure and is not shown by  |          |                                |                                      |
+|      | a test.                        |          |                                |                                      |
++------+--------------------------------+----------+--------------------------------+--------------------------------------+
+
+6 Open Items
 ============
 
-R27 and R28 are open. R24 is closed in revision B1, while A0 and both
-variants of B0 keep the fault as released. Every other finding is covered
+R28 and R31 are open, and R27 is closed by the window given in the
+Avezzano-TMO Interface, section 5.2. R29 is closed in revision B2, while
+A0, B0 and B1 keep it as released. R24 is closed in revision B1, while A0
+and both variants of B0 keep the fault as released. Every other finding is covered
 by the runs named in its row.

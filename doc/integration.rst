@@ -254,11 +254,12 @@ the one for test generation. After stitching, chains 0 to 5 hold 705
 flip-flops each, chain 6 holds 700 and chain 7 holds 114 (run r30, scan
 shift simulation of the final netlist).
 
-9 Revisions B0 and B1
-=====================
+9 Revisions B0 to B2
+====================
 
-A0 ships without two changes, which belong to revision B0, and B0 without
-a third, which belongs to revision B1. Each is a metal-only change of the
+A0 ships without two changes, which belong to revision B0, B0 without a
+third, which belongs to revision B1, and B1 without a fourth, which belongs
+to revision B2. Each is a metal-only change of the
 routed database before it that uses spare cells alone and adds no port and
 no cell, so its outline and pins are those of A0. Its views are written from
 its own database in the same way. The changes are listed below.
@@ -271,8 +272,11 @@ Change             Effect                                                       
 2 Late-set flag    STATUS bit 15 becomes a sticky flag, readable over the ring,  In both variants
                    set when a neighbour's edge curves arrive after the next
                    frame has started
-3 Link abandon     A new build or a disable also clears the send skid buffer,    In both variants of B1
+3 Link abandon     A new build or a disable also clears the send skid buffer,    In both variants of B1 and B2
                    so that an abandoned set leaves no data word behind
+4 Core-reset sync  The ring side reads the core reset through a synchronizer,    In both variants of B2
+                   so that a core reset during a ring access never leaves the
+                   access unanswered
 =================  ============================================================  ==============================
 
 In A0 the overlay bit is stored and readable without effect (Avezzano-TMO
@@ -287,35 +291,52 @@ B1 is laid out on each B0 variant, ``b1`` on ``b0`` and ``b1_flag`` on
 ``b0_flag``, so that the integrator's choice on change 1 carries over. Change
 3 takes two spare muxes and moves two inputs, one of each on each link
 (Avezzano-TMO Block Specification, section 9.5), and its views are committed
-under ``views/avezzano_tmo-b1/`` and ``views/avezzano_tmo-b1_flag/``. The
-table below gives the revision that a chip takes and the views that it is
-timed with.
+under ``views/avezzano_tmo-b1/`` and ``views/avezzano_tmo-b1_flag/``. B2
+is laid out on each B1 variant in the same way, ``b2`` on ``b1`` and
+``b2_flag`` on ``b1_flag``. Change 4 takes two spare flip-flops on the free
+ring clock and two spare inverters, and moves the inputs of the bridge's
+state machine that read the core-ready flag (Avezzano-TMO Block
+Specification, section 9.6). Its views are committed under
+``views/avezzano_tmo-b2/`` and ``views/avezzano_tmo-b2_flag/``. The table
+below gives the revision that a chip takes and the views that it is timed
+with.
 
 =============================  ==========  ====================================  ==============================
 Chip                           Revision    Timing models and constraints         Carries
 =============================  ==========  ====================================  ==============================
-Overlay skip approved          b1          ``views/avezzano_tmo-b1/``            Changes 1, 2 and 3
-Overlay skip not approved      b1_flag     ``views/avezzano_tmo-b1_flag/``       Changes 2 and 3
+Overlay skip approved          b2          ``views/avezzano_tmo-b2/``            Changes 1, 2, 3 and 4
+Overlay skip not approved      b2_flag     ``views/avezzano_tmo-b2_flag/``       Changes 2, 3 and 4
 =============================  ==========  ====================================  ==============================
 
-A0 and both B0 variants stay released as they are and still carry the link
-fault of section 7. A chip built with one of them must hold no tile in core
+A0, B0 and B1 stay released as they are. All of them can leave a ring
+access unanswered when a tile's core reset falls inside the setup and hold
+window of a ring clock edge, and the master then waits until the ring is
+reset (Avezzano-TMO Interface, section 5.2). A chip built with one of them
+must reset the ring after any core reset that may have met an access. A0
+and both B0 variants also carry the link fault of section 7. A chip built with one of them must hold no tile in core
 reset across a build of its neighbours, or must read LINK_WEST and LINK_EAST
 knowing that they can lag by one set. B1 changes the routing of a few B0
 nets. Of the B0 nets that it does not rewire, the detailed router routes one
 again beside the new wires and 41 others, mainly of the clock tree, that it
 also routes again when the B0 database is routed with no change at all
-(trial run r32). The clock buffers and their placement are those of A0.
+(trial run r32). B2 rewires four B1 nets, among them the bridge's ring
+reset, and the router routes 36 others again with their connections
+unchanged, 3 of them beside the new wires (run r34). The clock buffers and
+their placement are those of A0.
 
-The pin table and the abstract of every B0 and B1 variant equal A0's. The clock tree
+The pin table and the abstract of every B0, B1 and B2 variant equal A0's. The clock tree
 is A0's: the sign-off's frozen check compares it with A0's database, and the
 block's clock check reads the same insertion delay (2.691 ns) and skew
 (0.533 ns) on ``clk_core`` at the slow corner in B0 (runs r29 and r30), and
-2.689 ns and 0.532 ns in both B1 variants (run r32), where some clock nets
-are routed again. The timing models
+2.689 ns and 0.532 ns in both B1 variants (run r32), and 2.690 ns and
+0.532 ns in b2 and 2.689 ns and 0.532 ns in b2_flag (run r34), where some
+clock nets are routed again. The timing models
 differ from A0's by at most 18 ps at the slow corner and 5 ps at the fast
 corner, from the changed routing's parasitics, so a chip timed with A0's
-models is re-timed with those of the variant that it takes.
+models is re-timed with those of the variant that it takes. Compared value
+by value over every table of the committed models, delays and transitions
+together, B2's differ from A0's by at most 19.6 ps (b2) and 16.8 ps
+(b2_flag) at the slow corner and 7.7 ps at the fast corner (run r34).
 
 10 Fill and Density
 ===================

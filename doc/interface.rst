@@ -63,7 +63,9 @@ A pixel is transferred at a rising edge of ``clk_core`` at which
 
 Otherwise it is high, so with ``vout_tready`` held high the block accepts one
 pixel every cycle in which the source is valid. STATUS bit 4 shows the
-hold-off.
+hold-off. ``vin_tready`` rises within four core cycles of the release of
+``rst_core_n``, and after an output stall within two cycles of
+``vout_tready``.
 
 A frame consists of exactly H lines of W pixels, as held in the active copies
 of FRAME_HEIGHT and FRAME_WIDTH. Its first pixel carries start of frame and
@@ -139,7 +141,10 @@ Error response    2      Header, kind 3      Error code
 
 A tile forwards a request whose hop is not 0 with the hop decremented by 1,
 and takes a request whose hop is 0. It answers with a response once the access
-is done, and forwards every response unchanged. The master keeps one access
+is done, and forwards every response unchanged. At the rated clocks the first
+response flit leaves 8 or 9 ring cycles after the ring edge that took the
+request's last flit. A LUT access adds its wait for the bank, which ends with
+error 2 after 1024 core cycles (section 2.2). The master keeps one access
 outstanding and waits for its response before it sends the next, so at most
 one packet travels on the ring. A packet whose length differs from the table,
 or more than one packet on the ring, is outside this specification.
@@ -155,7 +160,8 @@ Code  Cause                                       Effect of the access
 1     The core is in reset, or a core reset       None on the registers, which are reset. A
       arrived during the access                   LUT write may or may not have been done.
 2     A LUT table access waited 1024 core cycles  Cancelled, nothing written. The master
-      for its bank                                retries.
+      for its bank, counted from the core's       retries.
+      first request for it
 3     Unmapped address, or a write to a           None
       read-only register
 ====  ==========================================  ============================================
@@ -249,10 +255,12 @@ Core reset                                     Clears it
 Ring reset                                     None
 =============================================  ==============================================
 
-FRAME_COUNT increments when the statistics of a frame are complete. LINK_WEST
-and LINK_EAST give, in bits 7:0, the set number from the header of the set in
-use (0 before any set is in use) and, in bits 15:8, the number of complete sets
-received since the core reset, wrapping at 255.
+FRAME_COUNT increments with the ``build_done`` of each frame's curve build.
+During the build STATUS therefore shows the build busy while FRAME_COUNT still
+holds the previous count. LINK_WEST and LINK_EAST give, in bits 7:0, the set
+number from the header of the set in use (0 before any set is in use) and, in
+bits 15:8, the number of complete sets received since the core reset, which
+counts modulo 256.
 
 3.4 LUT
 -------
@@ -269,8 +277,9 @@ be loaded before any window selects it.
 --------------------
 
 The time at which a write takes effect is given below. The frame start is the
-edge at which a pixel with start of frame enters stage 1, which is its
-acceptance edge unless the input skid buffer holds it.
+edge at which a pixel with start of frame enters stage 1, which is always its
+acceptance edge. Stage 1 is empty when a frame starts, and an empty stage
+loads whether or not the output moves.
 
 =============================  =================================================================
 Register                       Takes effect
@@ -325,9 +334,10 @@ lost. The outcome wherever two requests can meet is given below.
 +----------------------------------+----------------------------------------------------------+
 | Table access while a pixel waits | The access to a bank that the pixel uses waits. If it is |
 | at stage 13 or 14                | not granted within 1024 core cycles, it is cancelled     |
-|                                  | with error 2 and nothing is                              |
-|                                  | written. The ring stays usable, and the retried access   |
-|                                  | succeeds once the output moves.                          |
+|                                  | with error 2 and nothing is written. The ring stays      |
+|                                  | usable, and the retried access succeeds once no pixel at |
+|                                  | stage 13 or 14 uses the bank, at the latest in the       |
+|                                  | blanking.                                                |
 +----------------------------------+----------------------------------------------------------+
 | Table write to a table in use    | Pixels that read the node after the grant edge see the   |
 |                                  | new value, so a frame may mix old and new values. To     |
@@ -354,11 +364,11 @@ lost. The outcome wherever two requests can meet is given below.
 | cycle in which a read of STATUS  | the edge that captures the read word, the flag is 1      |
 | is executed                      | after that edge, and the next read returns it.           |
 +----------------------------------+----------------------------------------------------------+
-| Neighbour set completing against | A set whose last data word is written before the         |
-| a frame start                    | frame-start edge is used from that frame. A set that     |
-|                                  | completes at or after the edge is used from the next     |
-|                                  | frame start. The copy in use never changes within a      |
-|                                  | frame.                                                   |
+| Neighbour set completing against | A set whose last data word is accepted at ``rx`` two or  |
+| a frame start                    | more cycles before the start-of-frame pixel is accepted  |
+|                                  | is used from that frame. One accepted later is used from |
+|                                  | the next frame start. The copy in use never changes      |
+|                                  | within a frame.                                          |
 +----------------------------------+----------------------------------------------------------+
 | Several sets complete between    | The newest is used and the older ones are dropped.       |
 | two frame starts                 |                                                          |
@@ -402,16 +412,28 @@ reset.
 | Request for this tile while the  | Taken, and answered with error 1. Nothing is written.    |
 | core is in reset                 |                                                          |
 +----------------------------------+----------------------------------------------------------+
-| Core reset during a pending      | Answered with error 1. A LUT write may or may not have   |
-| access                           | been done, and registers return to their reset values.   |
+| Core reset during a pending      | Answered with error 1, or OK where the core finished the |
+| access                           | access before the reset. After error 1 a LUT write may   |
+|                                  | or may not have been done. Registers return to their     |
+|                                  | reset values either way.                                 |
 +----------------------------------+----------------------------------------------------------+
-| Ring reset during a pending      | The access completes in the core and its response is     |
-| access                           | dropped. The master, reset with the ring, repeats the    |
-|                                  | access.                                                  |
+| Ring reset during a pending      | An access whose last flit was taken less than three ring |
+| access                           | cycles and one core cycle (about 128 ns) before the ring |
+|                                  | reset may be dropped before the core starts it. A later  |
+|                                  | one completes in the core. Either way the response is    |
+|                                  | dropped, and the master, reset with the ring, repeats    |
+|                                  | the access.                                              |
 +----------------------------------+----------------------------------------------------------+
-| B0: ring reset during a read of  | The read clears the late-set flag in the core although   |
-| STATUS                           | its response is dropped, so the repeated read returns 0  |
-|                                  | for a late set that the lost response carried.           |
+| A0 to B1: core reset during a    | A core reset that falls inside the setup and hold window |
+| pending access                   | of a ring clock edge can leave the access unanswered and |
+|                                  | the tile's ring node busy, so that the master waits      |
+|                                  | until the ring is reset. Revision B2 reads the core      |
+|                                  | reset through a synchronizer and answers every such      |
+|                                  | access as above.                                         |
++----------------------------------+----------------------------------------------------------+
+| B0: ring reset during a read of  | The read clears the late-set flag only if it reached the |
+| STATUS                           | core. Its response is dropped, so the repeated read then |
+|                                  | returns 0 for a late set that the lost response carried. |
 +----------------------------------+----------------------------------------------------------+
 | Any flit while the ring is in    | Lost, including packets for other tiles.                 |
 | reset                            |                                                          |
@@ -428,17 +450,22 @@ first cycle after each release is given below.
 | Released          | Transfer in the first    | Outcome                                      |
 |                   | cycle                    |                                              |
 +===================+==========================+==============================================+
-| ``rst_core_n``    | Pixel at ``vin``         | Waits until ``vin_tready`` rises, then is    |
+| ``rst_core_n``    | Pixel at ``vin``         | Waits until ``vin_tready`` rises, within     |
+|                   |                          | four core cycles of the release, then is     |
 |                   |                          | accepted. It must carry start of frame.      |
 +-------------------+--------------------------+----------------------------------------------+
 | ``rst_core_n``    | Ring access to this tile | Answered with error 1 until the ring side    |
 |                   |                          | has seen the synchronized release, and       |
 |                   |                          | served normally after it. Either outcome is  |
-|                   |                          | legal in the first cycles, and no response   |
+|                   |                          | legal up to three ring cycles after the      |
+|                   |                          | release in A0 to B1, and up to five in B2,   |
+|                   |                          | whose state machine reads the release        |
+|                   |                          | through a second synchronizer. No response   |
 |                   |                          | is lost.                                     |
 +-------------------+--------------------------+----------------------------------------------+
-| ``rst_core_n``    | Word at ``xw_rx`` or     | Waits until ``rx_ready`` rises. Data words   |
-|                   | ``xe_rx``                | before the first header are discarded.       |
+| ``rst_core_n``    | Word at ``xw_rx`` or     | Waits until ``rx_ready`` rises, within four  |
+|                   | ``xe_rx``                | core cycles of the release. Data words       |
+|                   |                          | before the first header are discarded.       |
 +-------------------+--------------------------+----------------------------------------------+
 | ``rst_ring_n``    | Flit at ``ring_in``      | Flits offered within three ring cycles       |
 |                   |                          | (120 ns) of the release may be lost. The     |

@@ -69,7 +69,9 @@ are 8, 16 and 32, and it is the only size parameter of the block. It is set
 to 8, the value that brought the first synthesis nearest 31,000 cells (run
 r01: 42,507 logic cells at 8 bins, 42,769 at 16 and 44,899 at 32). It
 changes area, the smallest legal frame width and the occupancy of the stats
-banks, but neither throughput nor latency.
+banks. The curve build and the minimum vertical blanking grow with it
+(section 5.1), while the latency and the rate of one pixel per cycle within a
+frame stay the same.
 
 2 Pixel Pipeline
 ================
@@ -389,15 +391,16 @@ The events of frame f follow in this order:
 2. Pixels are counted into stats bank f & 1 as they leave stage 3.
 3. The frame's last pixel is accepted. From the next cycle on the input is
    held off and ``vin_tready`` stays low.
-4. The last segment is added, the statistics are complete and FRAME_COUNT
-   increments.
+4. The last segment is added and the statistics are complete.
 5. The curve build starts once the statistics are complete and the last pixel
    has left the curve capture stage. It reads stats bank f & 1 and writes the
    own-zone words of the curve banks.
-6. When every zone is written, ``curves_valid`` is set and ``build_done``
-   pulses. The hold-off ends and each enabled link starts a new set.
+6. When every zone is written, ``curves_valid`` is set, ``build_done``
+   pulses and FRAME_COUNT increments. The hold-off ends and each enabled link
+   starts a new set.
 7. Sets from the neighbours arrive, and the newest complete set of each side
-   is taken into use at the start of frame f + 1.
+   is taken into use at the start of frame f + 1 if it completed before that
+   start (section 5.1).
 
 Frame f + 1 is therefore tone mapped with curves built from frame f. The first
 frame after a core reset runs at unity gain.
@@ -410,21 +413,37 @@ vertical blanking is counted in core cycles from the acceptance of a frame's
 last pixel to the first cycle in which ``vin_tready`` is high again, with
 ``vout_tready`` held high.
 
-==========================================  ================
-Figure                                      Value
-==========================================  ================
-Curve build, HIST_BINS = 8                  4,070 cycles
-Minimum vertical blanking without hold-off  4,082 cycles
-==========================================  ================
+=========================================  =======  =======  =======
+Figure, in cycles                          8 bins   16 bins  32 bins
+=========================================  =======  =======  =======
+Curve build                                4,070    4,072    4,076
+Minimum vertical blanking, H of 8 or more  4,082    4,088    4,100
+Minimum vertical blanking, H = 4           4,080             4,092
+=========================================  =======  =======  =======
 
 The build length is the same for every histogram, because each zone takes a
 fixed schedule, and grows only when a curve-bank access is refused. It was
 measured by the curve generator's unit test with every access granted. The
-blanking figure is the hold-off measured by the testbench's ``blanking`` run
-at 30.7 us. A source that starts the next frame earlier is held off. Its pixels wait at
-the input, none is lost, and every pixel keeps the latency of 20 cycles. The
-1080p60 raster has 45 blank lines, which at the core clock is about 88,700
-cycles.
+blanking also covers the add of the frame's last segment into the stats bank.
+At H = 4 every line is the first line of a zone row, whose add writes without
+reading (section 3.7), so the blanking is shorter. The testbench's
+``blanking`` run checks the figure at 8 bins, and the same run on copies of
+the testbench and RTL built with 16 bins gave the figure at 16 bins (run
+r34). The figures at 32 bins and at H = 4 come from trial simulations that
+were not kept as runs, and the figure at 16 bins and H = 4 has not been
+measured. A source that starts the next frame earlier is held
+off. Its pixels wait at the input, none is lost, and every pixel keeps the
+latency of 20 cycles.
+
+A neighbour's set is used from the next frame only if it completes before that
+frame starts (section 6.4). Each link sends a word every three cycles, so a
+set ends about 194 cycles after ``build_done`` when the neighbour takes every
+word. For both seams to use the curves of the same build, the blanking must
+therefore exceed the hold-off by about 200 cycles, for neighbours whose builds
+end in the same cycle. A source that offers the next frame as soon as the
+hold-off ends gets every set a frame late, and from revision B0 on the
+late-set flag is set. The 1080p60 raster has 45 blank lines, which at the
+core clock is about 88,700 cycles.
 
 6 Edge-Curve Exchange
 =====================
@@ -436,17 +455,17 @@ Each link carries sets of 65 words, a header followed by 64 data words. The
 west link sends the tile's column 0 and the east link its column 7. The word
 formats are given below.
 
-========================  =====  ================================================================
+========================  =====  =====================================================================
 Word                      Bits   Content
-========================  =====  ================================================================
+========================  =====  =====================================================================
 Header                    31     1
 Header                    30:8   0
-Header                    7:0    Set number, 0 for the first set after a core reset, wraps at 255
+Header                    7:0    Set number, 0 for the first set after a core reset, counts modulo 256
 Data word i, i = 0 to 63  31     0
 Data word i               30:16  K[s+1] of zone row i >> 4, segment s = i & 15
 Data word i               15     0
 Data word i               14:0   K[s] of the same zone and segment
-========================  =====  ================================================================
+========================  =====  =====================================================================
 
 6.2 Sender
 ----------
@@ -455,8 +474,10 @@ After each ``build_done`` an enabled link sends a new set, its header carrying
 the next set number. A set still open at the next ``build_done`` is abandoned.
 The word on the port completes its transfer, no further data word of that set
 is sent, and the new set starts with its header. A disabled link sends
-nothing. The input hold-off never waits for a send, so a neighbour that is
-absent, held in reset or disabled cannot stop the tile's video.
+nothing. A link enabled after a ``build_done`` sends from the next
+``build_done``. A ``build_done`` while the link is disabled starts no set and
+takes no set number. The input hold-off never waits for a send, so a neighbour
+that is absent, held in reset or disabled cannot stop the tile's video.
 
 6.3 Receiver
 ------------
@@ -552,12 +573,20 @@ Reset           Effect when asserted alone
                 synchronized release. SRAM contents are kept.
 ``rst_ring_n``  The ring node and the bridge return to idle, packets in flight
                 in this tile are lost and ``ring_out_valid`` is low. The core
-                keeps processing video. An access pending in the core completes
-                there, but its response is dropped.
+                keeps processing video. An access whose last flit was taken
+                less than three ring cycles and one core cycle (about 128 ns)
+                before the ring reset may be dropped before the core starts
+                it. A later one completes in the core. Either way the response
+                is dropped, and the master, reset with the ring, repeats the
+                access.
 ==============  ================================================================
 
 While either domain is in reset the bridge accepts no access. No port accepts
-a transfer while the logic behind it is in reset.
+a transfer while the logic behind it is in reset. The ring side of the bridge
+reads the core reset only through a synchronizer of its own, so that a core
+reset that falls at any point of the ring clock period reaches all of its
+flip-flops at the same edge. Revisions A0 to B1 lack that synchronizer
+(section 9.6).
 
 8.3 Modes
 ---------
@@ -641,8 +670,8 @@ its insertion delay at or below 3.0 ns and its skew at or below 0.6 ns at the
 slow corner, with maximum wire parasitics, over every register and SRAM
 clock pin.
 
-9 Test, Spare Cells and Revisions B0 and B1
-===========================================
+9 Test, Spare Cells and Revisions B0 to B2
+==========================================
 
 9.1 Scan
 --------
@@ -720,6 +749,10 @@ b1         Those of b0, then ``link_abandon``,                  ``build/b1``
            ``link_abandon_test`` (section 9.5)
 b1_flag    Those of b0_flag, then ``link_abandon``,             ``build/b1_flag``
            ``link_abandon_test`` (section 9.5)
+b2         Those of b1, then ``core_ready_sync``                ``build/b2``
+           (section 9.6)
+b2_flag    Those of b1_flag, then ``core_ready_sync``           ``build/b2_flag``
+           (section 9.6)
 =========  ===================================================  =================
 
 In change 1 the tally stage's window ID selects the window's active overlay
@@ -934,6 +967,69 @@ testbench's neighbour holds its ready low across a build of the tile and
 then releases it. A0 and both B0 variants fail it, so that it lives in a
 test patch of its own.
 
+9.6 Revision B2
+---------------
+
+Revision B2 is a metal-only change of B1's routed databases, under the same
+rules as B0 (section 9.3). It takes only spare cells that B0 and B1 left
+free and keeps every cell and connection of their changes. It carries
+change 4 below, and it is built in two variants, one on each B1 variant.
+
+=================  ============================================================  =====  =====
+Change             Implementation in B2                                          Cells  Limit
+=================  ============================================================  =====  =====
+4 Core-reset sync  The ring side's state machine reads the core-reset state      4      30
+                   only through a two-flop synchronizer on the free ring clock,
+                   so that a core reset that falls at any point of the ring
+                   clock period reaches all of its flip-flops at the same edge
+                   (section 8.2).
+=================  ============================================================  =====  =====
+
+The variants are listed below. Each applies the patches of its B1 variant,
+then ``core_ready_sync`` (section 9.4), and ``make b2-rtl`` writes the
+copies. The patch changes only the ring bridge, and the testbench and model
+of B1 serve B2 unchanged.
+
+=========  ==========================  ==========
+Variant    Laid out on                 Changes
+=========  ==========================  ==========
+b2         b1's final database         1, 2, 3, 4
+b2_flag    b1_flag's final database    2, 3, 4
+=========  ==========================  ==========
+
+In A0 the bridge's core-ready flag, the output of the core-reset
+synchronizer on the ring clock or the core reset itself in scan mode, is
+read by every flip-flop of the ring side's state machine. The core reset
+clears it at any point of the ring clock period, so a fall inside the setup
+and hold window of a ring edge could leave the state machine idle with no
+response sent, and the ring stopped. Synthesis folds the scan-mode mux into
+one AOI21 that forms ``~core_ready``, whose output net is the only form of
+the flag that the state machine reads. Change 4 inverts that net into the
+first of two spare flip-flops and drives the AOI21's former loads from the
+second through another spare inverter. Both flip-flops take the bridge's
+ring reset, so that the copy reads "not ready" for two ring cycles after a
+ring reset, as in the RTL. The spare cells are listed below.
+
+=====  =======  =============================================  =================================================  ====================
+Cells  Kind     Inputs                                         Output                                             Placed beside
+=====  =======  =============================================  =================================================  ====================
+1      inv      ``~core_ready``, the AOI21's output            ``u_ring_bridge.core_ready``                       The AOI21
+1      sdfrbpq  D ``core_ready``, free ring clock, ring reset  ``u_ring_bridge.u_core_ready_sync.sync_meta``      Free ring clock leaf
+1      sdfrbpq  D ``sync_meta``, free ring clock, ring reset   ``u_ring_bridge.core_ok``                          Free ring clock leaf
+1      inv      ``core_ok``                                    ``u_ring_bridge.core_ok_n``, to the AOI21's loads  The AOI21
+=====  =======  =============================================  =================================================  ====================
+
+The spare flip-flops nearest the bridge run on the gated ring clock, which
+stops while the ring is idle, so change 4 takes two of the cluster whose
+flip-flops are on the free ring clock, about 175 um away, and keeps the
+clock tree's sinks. The ECO script (``flow/scripts/b2_eco.tcl``) finds the
+AOI21 from the synchronizer's register and stops with an error where the
+structure differs. Error 1 answers an access at most two ring cycles later
+than in B1, and an access may be answered with error 1 up to five ring
+cycles after the release of ``rst_core_n`` (Avezzano-TMO Interface, section
+5.3). The split bench of the Avezzano-TMO Test Plan, section 5.5, shows the
+fault on A0's RTL and its absence on B2's.
+
 10 Floorplan
 ============
 
@@ -1112,26 +1208,23 @@ TopMetal1 pins. The drops of the chip's grid and the block's grid add, so the
 ==========
 
 The targets are those of the specification, at the slow corner (1.08 V,
-125 C, with 5% OCV) unless stated. They are listed below with the latest
-figure and the run that gave it (runs are recorded with the design's run
-table). No routed layout exists yet, so the routed figures are still open.
+125 C, with 5% OCV) unless stated, and are listed below. The measured figures
+of each revision are given, with the run that made them, in the results table
+of the project README, section Targets.
 
-===============================  ========================================  ===========================
-Target                           Limit                                     Result
-===============================  ========================================  ===========================
-Setup and hold                   Met in ``func`` and ``shift``, hold also  Not met yet: -0.574 ns
-                                 at the fast corner                        setup after the tree (r05)
-Pixel latency                    Constant, at most 22 cycles (design 20)   20, constant (bench)
-Throughput                       At least 1.0 pixel per cycle              1.0 (bench)
-Clock insertion delay            At most 3.0 ns                            4.043 ns, miss (r05)
-Clock skew                       At most 0.6 ns                            0.994 ns, miss (r05)
-Idle standard-cell power         At most 15% of full load                  Not measured
-Static IR drop                   At most 3% per rail                       Not measured
-Spare cells                      At least 2% of instances, five kinds,     2.99%, five kinds, 112 um
-                                 150 um to every flip-flop                 (r06)
-B0 changes                       At most 30 gates each, layers through     Not built
-                                 Cont identical to A0
-===============================  ========================================  ===========================
+===============================  ================================================================
+Target                           Limit
+===============================  ================================================================
+Setup and hold                   Met in ``func`` and ``shift``, hold also at the fast corner
+Pixel latency                    Constant, at most 22 cycles (design 20)
+Throughput                       At least 1.0 pixel per cycle
+Clock insertion delay            At most 3.0 ns
+Clock skew                       At most 0.6 ns
+Idle standard-cell power         At most 15% of full load
+Static IR drop                   At most 3% per rail
+Spare cells                      At least 2% of instances, five kinds, 150 um to every flip-flop
+B0 changes                       At most 30 gates each, layers through Cont identical to A0
+===============================  ================================================================
 
 Throughput is the number of pixels accepted divided by the number of cycles in
 which ``vin_tvalid`` was high, with ``vout_tready`` held high and the source

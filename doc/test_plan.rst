@@ -14,8 +14,9 @@ sign-off command runs the testbench on the RTL and on the gate-level netlists.
 The project's own checks cover what the testbench does not: the model itself,
 a unit test of the curve generator, the outputs through reset in four-state
 simulation, the logic reserved for revision B0, scan shift, idle power, and
-the placed and final databases of revisions A0, B0 and B1, and a wall of four
-tiles joined by their links.
+the placed and final databases of revisions A0, B0, B1 and B2, a split of
+the ring bridge's flip-flops at a core reset, and a wall of four tiles
+joined by their links.
 
 Two make targets run the checks. ``make ci`` runs the model and RTL checks,
 the sign-off's function checks, the flow through placement, the sign-off's
@@ -401,7 +402,7 @@ of 30 drawn over all modules and 14 of 20 in control logic. Its gate-level
 check repeats every run on the synthesized netlist and on the final netlist
 after the ECO stage. ``make ci`` runs the bench, coverage and mutant checks,
 and ``make signoff`` runs all four, on A0 and on the patched testbench of each
-B0 and B1 variant.
+B0, B1 and B2 variant.
 
 5 Own Checks
 ============
@@ -568,44 +569,53 @@ made for B0 alone are listed below.
 |                           |                                  | patched model's arithmetic passes.                 |              |
 +---------------------------+----------------------------------+----------------------------------------------------+--------------+
 
-5.3 Checks of revision B1
--------------------------
+5.3 Checks of revisions B1 and B2
+---------------------------------
 
-Revision B1 is checked in ``make signoff`` for each variant on its final
-database. Against A0 it runs the sign-off's frozen check, ``check-base-layers``
-and ``check-spares-b0`` as B0 does, and against the B0 variant that it is laid
-out on it runs the checks below. It also runs ``check-clock``,
-``check-placed``, ``check-scan``, ``check-idle-power``, ``check-topmetal2``
-and the wall (section 7) on its own database and extraction. The bad inputs
-of its two own checks run in ``make signoff`` beside them.
+Revisions B1 and B2 are checked in ``make signoff`` for each variant on its
+final database. Against A0 each runs the sign-off's frozen check,
+``check-base-layers`` and ``check-spares-b0`` as B0 does, and against the
+variant that it is laid out on it runs the checks below (``RESPIN_VARIANT``
+names the variant). It also runs ``check-clock``, ``check-placed``,
+``check-scan``, ``check-idle-power``, ``check-topmetal2`` and the wall
+(section 7) on its own database and extraction. The bad inputs of its two
+own checks run in ``make signoff`` beside them.
 
 +----------------------------+-------------------------------------+---------------------------------------------------+---------+
 | Target                     | Runs                                | Checks and limit                                  | Where   |
 +============================+=====================================+===================================================+=========+
-| ``check-eco-gates-b1``     | ``scripts/check_eco_gates.tcl``     | The items of ``check-eco-gates`` against the B0   | signoff |
-|                            | with ``ECO_CHANGE=3``               | variant, with every spare put to use since it     |         |
-|                            |                                     | counted for change 3, at most 30 gates            |         |
+| ``check-eco-gates-respin`` | ``scripts/check_eco_gates.tcl``     | The items of ``check-eco-gates`` against the      | signoff |
+|                            | with ``ECO_CHANGE`` 3 (B1) or 4     | variant below, with every spare put to use since  |         |
+|                            | (B2)                                | it counted for the revision's change, at most 30  |         |
+|                            |                                     | gates                                             |         |
 +----------------------------+-------------------------------------+---------------------------------------------------+---------+
 | ``check-eco-timing``       | ``scripts/check_eco_timing.tcl``    | Worst setup and hold path through each new gate   | signoff |
 |                            | with the variant's slow-corner SPEF | at the slow corner, with the constraints' 5%      |         |
 |                            |                                     | derates and propagated clocks, every driver on it |         |
 |                            |                                     | annotated, slack at least 0                       |         |
 +----------------------------+-------------------------------------+---------------------------------------------------+---------+
-| ``check-b1-views``         | ``cmp`` of the committed views      | The abstract and the pin table of each variant    | ci      |
-|                            |                                     | equal A0's                                        |         |
+| ``check-respin-views``     | ``cmp`` of the committed views      | The abstract and the pin table of each B1 and B2  | ci      |
+|                            |                                     | variant equal A0's                                |         |
 +----------------------------+-------------------------------------+---------------------------------------------------+---------+
 | ``check-wall-b1``,         | ``tests/wall/run.sh`` on the        | The wall checks of section 7.2 against the        | ci      |
 | ``check-wall-b1-flag``     | variant's RTL                       | variant's own wall case                           |         |
 +----------------------------+-------------------------------------+---------------------------------------------------+---------+
+| ``check-wall-b2``,         | ``tests/wall/run.sh`` on the        | The same against the wall case of the B1 variant  | ci      |
+| ``check-wall-b2-flag``     | variant's RTL                       | below                                             |         |
++----------------------------+-------------------------------------+---------------------------------------------------+---------+
 | ``check-wall-netlist-b1``, | ``tests/wall/run.sh`` on the        | The same on four instances of the final netlist   | signoff |
-| ``check-wall-netlist-b1-`` | variant's final netlist             |                                                   |         |
-| ``flag``                   |                                     |                                                   |         |
+| ``check-wall-netlist-b2``  | variant's final netlist             |                                                   |         |
+| and their ``-flag`` forms  |                                     |                                                   |         |
++----------------------------+-------------------------------------+---------------------------------------------------+---------+
+| ``check-core-reset-split`` | The split bench (section 5.5) on    | Every access answered once after a split core     | ci      |
+| and its ``-flag`` form     | the variant's ring bridge           | reset, and served after the release               |         |
 +----------------------------+-------------------------------------+---------------------------------------------------+---------+
 
-The layout stage also writes ``b1_routing_changes.txt`` beside the flow's
-reports, from ``scripts/routing_changes.py`` on the DEF files of the B0
-variant and of B1. It lists the nets that B1 added, the B0 nets that it
-rewired, and the B0 nets that the detailed router routed again with their
+The layout stage also writes ``b1_routing_changes.txt`` or
+``b2_routing_changes.txt`` beside the flow's reports, from
+``scripts/routing_changes.py`` on the DEF files of the variant below and of
+the new one. It lists the nets that the revision added, the nets below that
+it rewired, and the nets below that the detailed router routed again with their
 connections unchanged, split by whether a moved point lies within 50 um of
 a new cell. It is a report and has no limit.
 
@@ -694,16 +704,17 @@ shares its script and bad input with ``check-fourstate``.
 |                            | taking a nearby net, its output still  | ``FAIL  spare pins: 1 pins not inert, first  |          |
 |                            | open                                   | {spare_overlay_inv_``                        |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
-| ``test-eco-gates-b1-check``| The B0 variant with an input of a      | ``FAIL  non-spare gates: 1 inputs``          | signoff  |
-|                            | logic gate moved to another net,       |                                              |          |
-|                            | against the B0 variant                 |                                              |          |
+| ``test-eco-gates-respin-`` | The variant below with an input of a   | ``FAIL  non-spare gates: 1 inputs``          | signoff  |
+| ``check``                  | logic gate moved to another net,       |                                              |          |
+|                            | against itself                         |                                              |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
-| ``test-eco-timing-check``  | The B1 variant timed with the SPEF of  | ``FAIL  setup through spare_`` ending        | signoff  |
-|                            | its B0 variant, which lacks the new    | ``unannotated drivers``                      |          |
-|                            | nets                                   |                                              |          |
+| ``test-eco-timing-check``  | The B1 or B2 variant timed with the    | ``FAIL  setup through spare_`` ending        | signoff  |
+|                            | SPEF of the variant below, which lacks | ``unannotated drivers``                      |          |
+|                            | the new nets                           |                                              |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
-| ``test-b1-views-check``    | A copy of A0's pin table with one      | ``FAIL  b1 avezzano_tmo_pins.csv differs``   | ci       |
-|                            | position changed                       | and ``PASS  b1 avezzano_tmo.lef equals``     |          |
+| ``test-respin-views-check``| A copy of A0's pin table with one      | ``FAIL  b1 avezzano_tmo_pins.csv differs``,  | ci       |
+|                            | position changed                       | the same for b2, and ``PASS  b2              |          |
+|                            |                                        | avezzano_tmo.lef equals``                    |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
 | ``test-link-abandon-check``| The B1 testbench on A0's and on b0's   | ``BENCH FAIL: west link sent`` ... ``after   | ci       |
 |                            | RTL (the fault itself), and on b1's    | the word on the port of the set abandoned at |          |
@@ -723,17 +734,93 @@ shares its script and bad input with ``check-fourstate``.
 |                            | A ring node that leaves the ring reset | ``FAIL ring packet of 1 flits with header``  | ci       |
 |                            | in its response state                  | ... ``came back with no access outstanding`` |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
-| ``test-signoff-verdict-``  | Five PASS verdicts with the two listed | Passes with ``LISTED  a0 check-wall``, then  | ci       |
-| ``check``                  | A0 wall runs failing, then the same    | ``FAIL  b1 check-wall-b1: failed and not     |          |
-|                            | with ``check-wall-b1`` failing too     | listed`` and a non-zero exit                 |          |
+| ``test-signoff-verdict-``  | Seven PASS verdicts with A0's two wall | Passes with six ``LISTED`` lines             | ci       |
+| ``check``                  | runs failing on the listed items ring, |                                              |          |
+|                            | links and abandon                      |                                              |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
+|                            | The same with ``check-wall-b1``        | ``FAIL  b1 check-wall-b1 links: failed and   | ci       |
+|                            | failing on links too                   | not listed`` and a non-zero exit             |          |
++----------------------------+----------------------------------------+----------------------------------------------+----------+
+|                            | A0's wall failing on pixels too        | ``FAIL  a0 check-wall pixels: failed and not | ci       |
+|                            |                                        | listed``                                     |          |
++----------------------------+----------------------------------------+----------------------------------------------+----------+
+|                            | A0's wall failing on the bench, and    | ``FAIL  a0 check-wall bench: the run could   | ci       |
+|                            | failing with no items named            | not be judged`` and ``FAIL  a0 check-wall:   |          |
+|                            |                                        | failed and not listed``                      |          |
++----------------------------+----------------------------------------+----------------------------------------------+----------+
+|                            | A0's netlist wall passing on abandon   | ``FAIL  a0 check-wall-netlist abandon:       | ci       |
+|                            |                                        | listed but passed``                          |          |
++----------------------------+----------------------------------------+----------------------------------------------+----------+
+| ``test-wall-check``        | Tile 2 with its west and east receive  | ``FAIL links tile 2 west receive, set 0      | ci       |
+|                            | links swapped                          | word`` and the same for east, with ``links`` |          |
+|                            |                                        | and ``bench`` and not ``ring`` in its items  |          |
+|                            |                                        | file                                         |          |
++----------------------------+----------------------------------------+----------------------------------------------+----------+
+| ``test-core-reset-split-`` | The split bench on A0's ring bridge,   | ``FAIL response no response to the pending   | ci       |
+| ``check``                  | which reads the core-ready flag        | access within N ring cycles``                |          |
+|                            | unsynchronized                         |                                              |          |
++----------------------------+----------------------------------------+----------------------------------------------+----------+
+|                            | B2's ring bridge with the first stage  | ``FAIL release core_ready 1,``               | ci       |
+|                            | of the core-reset synchronizer out of  |                                              |          |
+|                            | its reset (mutant 99)                  |                                              |          |
++----------------------------+----------------------------------------+----------------------------------------------+----------+
+
+5.5 Core reset split bench
+--------------------------
+
+``tests/bridge/bridge_split_tb.sv`` tests the ring bridge alone against a
+core reset that falls at a ring clock edge, which a zero-delay simulation of
+the whole block cannot show. Two copies of the bridge, each with its own
+ring-side driver and core model, run the same access. In one the core reset
+falls 0.1 ns before a chosen ring edge, so that every flip-flop that samples
+the core-ready flag takes the new value, and in the other 0.1 ns after it,
+so that every one takes the old value. Just after that edge the bench picks
+the copy that runs on and forces into it, bit by bit, either its own value
+or the other copy's for each ring-side flip-flop that both A0 and B2 have
+(``ring_state``, ``request``, ``ring_done``, ``ring_err``, ``ring_rdata``
+and the stages of the acknowledge, free and reset synchronizers). A
+flip-flop outside that list, such as B2's new synchronizer, follows the copy
+that runs on, and both choices are run.
+
+The split edge runs from two ring edges before the start of an access to
+two after its response, so that the bridge is met in every state. Reads and
+writes, core latencies of 1, 4 and 40 core cycles, three core clock phases,
+and core resets of 3 and 22 core cycles are combined with every split that
+differs. Each trial must give exactly one response to the pending access
+within 100 ring cycles, with error 1, or OK with the right read data where
+the core model finished the access, no response without an access, and a
+read and a write served with OK after the release. The ``release`` check
+requires the core-ready flag low at the first ring edge after the core
+reset ends and high after the second, the two-stage release of the
+Avezzano-TMO Block Specification, section 8.2, in the trials whose reset
+spans a ring edge. Runs with no reset check the bench itself. The results below are from the runs of the targets in
+run r34.
+
+=========================================  ======  =====  =====================================================
+RTL and target                             Trials  Time   Result
+=========================================  ======  =====  =====================================================
+B2, ``check-core-reset-split``             1,672   3 s    7 of 7 checks pass
+A0, ``test-core-reset-split-check``        12,640  27 s   ``response`` fails 2,944 trials, among them every
+                                                          split with ``ring_state`` idle and ``ring_done`` low
+B2 with ``rst_meta`` never reset           1,672   3 s    ``release`` fails 1,254 of 1,254 trials
+=========================================  ======  =====  =====================================================
+
+A0's failures come only from mixed splits: a copy that runs on with its own
+values never fails. A core reset of 3 core cycles, far below the 160 ns that
+the Avezzano-TMO Block Specification, section 8.2, requires, can end before
+the ring side lowers its request, and the core then takes the pending
+access a second time, in A0 and B2 alike (260 of B2's trials). The bench
+counts such repeats on a ``Retaken`` line and fails them only at the legal
+length of 22 core cycles. The bench simulates the three bridge files alone,
+with behavioural models of the node and the core.
 
 6 Surviving Mutants
 ===================
 
 The sign-off's mutant check of the release run r30 left four survivors in
 revision A0, and the B0 variants draw the same four from their patched
-sources. Each is answered as listed below, either by a test that fails with
+sources. The B2 variants draw a fifth in run r34 (99 of the control draw),
+which the other revisions do not draw. Each is answered as listed below, either by a test that fails with
 the mutant in and passes without it, or by the argument that no test of the
 block's function can tell it from the design.
 
@@ -753,6 +840,13 @@ block's function can tell it from the design.
 +----------------------------------------------------+----------------------------------------------------+
 | 6: ``u_curve_gen.knot_word_low[10]`` stuck at 1 in | Equivalent to the design under any grants and read |
 | the mux of ``knot_old_low``                        | data (section 6.4)                                 |
++----------------------------------------------------+----------------------------------------------------+
+| 99 (B2): ``u_ring_bridge.u_core_reset_sync.``      | Caught by the ``release`` check of the split bench |
+| ``rst_meta`` never reset                           | (section 5.5), ``make test-core-reset-split-check``|
+|                                                    | with ``tests/cases/unit_mutants/``                 |
+|                                                    | ``rst_meta_unreset.patch``. The top-level          |
+|                                                    | testbench accepts either outcome in the cycles     |
+|                                                    | after a core reset.                                |
 +----------------------------------------------------+----------------------------------------------------+
 
 6.1 East send beside the curve build
@@ -933,9 +1027,11 @@ buffers would sample values from after the edge. It has no other delay.
 7.3 Results
 -----------
 
-The wall runs give the results below, from release run r33, where each RTL
-wall simulated in 2 to 3 s after its build and the netlist walls of b1 and
-b1_flag took 1,290 s and 1,313 s.
+The wall runs give the results below, from release run r33 and, for B2,
+from run r34, where each RTL wall simulated in 2 to 4 s after its build and
+the netlist walls took 1,290 s and 1,313 s (b1, b1_flag) and 1,649 s and
+1,737 s (b2, b2_flag). A0's walls failed in r34 as in r33, on the same
+items and counts.
 
 ===========================================  ======  =========  =====  ======  =======  =========
 Run                                          Pixels  Alignment  Ring   Links   Abandon  Ringreset
@@ -946,9 +1042,13 @@ Run                                          Pixels  Alignment  Ring   Links   A
 ``check-wall-fix``, A0 RTL with the fix      pass    pass       pass   pass    pass     pass
 ``check-wall-b1``, b1 RTL                    pass    pass       pass   pass    pass     pass
 ``check-wall-b1-flag``, b1_flag RTL          pass    pass       pass   pass    pass     pass
+``check-wall-b2``, b2 RTL                    pass    pass       pass   pass    pass     pass
+``check-wall-b2-flag``, b2_flag RTL          pass    pass       pass   pass    pass     pass
 ``check-wall-netlist``, A0 final netlist     pass    pass       same   same    same     pass
 ``check-wall-netlist-b1``, b1 netlist        pass    pass       pass   pass    pass     pass
 ``check-wall-netlist-b1-flag``, b1_flag      pass    pass       pass   pass    pass     pass
+``check-wall-netlist-b2``, b2 netlist        pass    pass       pass   pass    pass     pass
+``check-wall-netlist-b2-flag``, b2_flag      pass    pass       pass   pass    pass     pass
 ===========================================  ======  =========  =====  ======  =======  =========
 
 The reset and port checks pass in all of them. The failures of A0 come from
@@ -978,15 +1078,16 @@ on their own cases.
 
 The output of every tile is always ready. An end tile's outer link is never
 checked for what it sends. No ring reset falls on a LUT access that waits
-for its bank. A ring reset in the one or two ring cycles after a node takes
-a request and before its core does loses the access, which the
-Avezzano-TMO Interface, section 5.2, does not tell apart from an access
-pending in the core. The testbench therefore resets the ring four ring edges
-after the last flit and confirms in the RTL that the core has taken the
-access, and the netlist run relies on the same cycle timing. In the trial
-runs the b1 netlist wall took 248,060 setup cycles against 237,360 for the
-b1 RTL, while A0's netlist and RTL matched, and the cause has not been
-found. The check for a packet without an access sees only packets that
+for its bank. A ring reset less than about 128 ns after a node takes a
+request's last flit may drop the access before its core starts it
+(Avezzano-TMO Interface, section 5.2), so the testbench resets the ring four
+ring edges after the last flit and confirms in the RTL that the core has
+taken the access, and the netlist run relies on the same cycle timing. No
+core reset falls inside the setup and hold window of a ring clock edge,
+because zero-delay simulation cannot show its effect (section 5.5). The
+netlist walls take more setup cycles than the RTL walls, and the cause has
+not been found: in run r34, 258,339 against 247,192 for A0 and b2_flag, and
+248,060 against 237,360 for b2, the same figures as b1's in run r32. The check for a packet without an access sees only packets that
 arrive while the master is idle, because a packet that arrives while an
 access is awaited is taken as its response, and a response that survives a
 ring reset is reported as a wrong response instead. The wall case takes its LUT tables
@@ -997,11 +1098,15 @@ the wall case comparison and needs a new wall case.
 -----------------
 
 A0 and both B0 variants are released with the link fault, so the wall runs
-of A0 stay in ``make signoff`` and fail there. They are listed as rows of
-the project's own in ``signoff/pending``, under keys that the sign-off does
-not use (``own-a0:check-wall`` and ``own-a0:check-wall-netlist``), each with
-R24, and ``scripts/signoff_verdict.py`` accepts a failing step only where
-such a row names it. A row may name only A0 or B0, so no check of B1 can be
-listed, and a listed check that passes fails the target until its row is
-removed. B0's wall runs are not part of ``make signoff``.
+of A0 stay in ``make signoff`` and fail there on the items ring, links and
+abandon. Each wall run writes its failed items to a file, and a run that
+cannot be judged (a bench failure, a missing summary, a crash) writes the
+item ``bench``. The failures are listed as rows of the project's own in
+``signoff/pending``, one for each item, under keys that the sign-off does
+not use (``own-a0:check-wall:ring`` and the like), each with R24.
+``scripts/signoff_verdict.py`` accepts a failing step only where a row
+names every item that it failed, and never accepts ``bench``. A row may name
+only A0 or B0, so no check of B1 or B2 can be listed, and a listed item that
+passes fails the target until its row is removed. B0's wall runs are not
+part of ``make signoff``.
 

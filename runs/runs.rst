@@ -48,6 +48,7 @@ r30    GDS and B0       +0.090 [3]  0 [3]       +0.046     0                0   
 r31    GDS and B0       +0.090 [3]  0 [3]       +0.046     0                0      986,036 um2 cells
 r32    B1 on B0         +0.090 [3]  0 [3]       +0.046     n/a              0      986,036 um2 cells
 r33    GDS, B0 and B1   +0.090 [3]  0 [3]       +0.046     0                0      986,036 um2 cells
+r34    B2 on B1         +0.090 [3]  0 [3]       +0.046     n/a              0      986,036 um2 cells
 =====  ===============  ==========  ==========  =========  ===============  =====  ==========================
 
 [1] summed over the 20 worst endpoints of each path group only.
@@ -86,4 +87,6 @@ release 1.0), ``r31_release.rst`` (with ``r31_signoff.txt``,
 ``r32_b1_trials.rst`` (revision B1 layouts on r31's B0 databases),
 ``r33_release.rst`` (with ``r33_signoff.txt``, ``r33_b0_signoff.txt``,
 ``r33_b0_flag_signoff.txt``, ``r33_b1_signoff.txt`` and
-``r33_b1_flag_signoff.txt``; release 1.1).
+``r33_b1_flag_signoff.txt``; release 1.1), ``r34_b2.rst`` (with
+``r34_b2_signoff.txt`` and ``r34_b2_flag_signoff.txt``; revision B2 on
+B1, a development run).

@@ -8,10 +8,41 @@ from the previous frame's histograms and matched at the seams with the west and
 east tiles, passes it through a 9x9x9 3D LUT by tetrahedral interpolation, and
 sends 30-bit RGB to the output formatter. A register ring on its own clock loads
 the tables and reads status. The block is closed flat in IHP SG13G2 at 133 MHz
-with 14 SRAMs, as revision A0 with spare cells, respun in metal only as B0
-and again as B1.
+with 14 SRAMs, as revision A0 with spare cells, respun in metal only as B0,
+B1 and B2. A chip takes revision B2 (integration notes, section 9).
 
 ![Placed and routed layout, run r27](runs/routed.png)
+
+Revision B2 reads the core reset through a synchronizer on the ring side
+of the register bridge (change 4), because A0, B0 and B1 can leave a ring
+access unanswered, and the ring stopped, when a tile's core reset falls
+inside the setup and hold window of a ring clock edge (design review R29).
+It is laid out on each B1 variant from four spare cells, `b2` on `b1` and
+`b2_flag` on `b1_flag` (specification, section 9.6), and reads **SIGNOFF
+PASS** in both variants in run r34 (`runs/r34_b2.rst`,
+`runs/r34_b2_signoff.txt`, `runs/r34_b2_flag_signoff.txt`), 31 checks each
+with `--record`: setup +0.0902 ns (b2) and +0.0903 ns (b2_flag), hold
++0.046 ns, IR drop 0.136%, DRC and LVS clean, no change of placement, base
+layers or clock tree against A0, equivalence against the patched RTL, and
+mutants 28 and 29 of 30, 18 of 20 in control logic. The new gates keep at
+least +38.0 ns of setup and +0.48 ns of hold on the 40 ns ring clock. The
+split bench (`make check-core-reset-split`, in `make ci`) gives each ring
+flip-flop of the bridge the old or the new core-ready value at the reset
+edge: A0's bridge fails 2,944 of 12,640 trials with accesses unanswered or
+answered twice, B2's passes all 1,672, and its release check catches the
+one new surviving mutant.
+Its own checks pass on both variants: 4 spare gates of 30, none outside the
+spares, no clock buffer changed, base layers identical to A0, clock
+(2.690 ns, 0.532 ns), scan, idle power (14.6%), TopMetal2, and the wall on
+the RTL and on the final netlist; the bad input of the new-gate timing
+check could run only after B1's extraction was written by hand (run
+record, section 4).
+
+![B2 variant b2: the four spare cells of change 4 (red) and lines to their loads, run r34](runs/routed_b2.png)
+
+Run r34 is a development run on the committed flow, not a release run:
+`make signoff` on a clean checkout, which now runs B2 beside B0 and B1, has
+not been run with B2, so release 1.1 below stays the last release.
 
 Release 1.1 is run r33 (`runs/r33_release.rst`): `make signoff
 SIGNOFF_ARGS=--release` in one command on a clean checkout of df8d380, with
@@ -95,8 +126,12 @@ spares, clock (2.689 ns, 0.532 ns), placed database, scan, idle power
 its neighbour, the neighbour sends one data word of the abandoned set after
 the word that was on the port, and from then on its set numbers read one
 low. No pixel differs. The wall runs of A0 (`check-wall` and
-`check-wall-netlist`) fail on it in `make signoff` and are the two rows of
-`signoff/pending`. B1 fixes it.
+`check-wall-netlist`) fail on it in `make signoff` on exactly the items
+ring, links and abandon, which are the six rows of `signoff/pending` (one
+for each item of each run). Each wall run writes its failed items, and
+`scripts/signoff_verdict.py` accepts a failing step only where every item
+that it failed is listed, and never a run that could not be judged
+(R30). B1 fixes the fault.
 
 RTL freeze: commit 8805ccc ("Clock the pixel units' stage and capture gates
 from clk_core"). The outline that it fixes at 53% utilization and about 1.6:1
@@ -141,7 +176,7 @@ and the run that produced each. Runs are described under `runs/`.
 | `signoff/`   | sign-off configuration and the list of open items               |
 | `doc/`       | specification, interface, integration notes, test plan, review   |
 | `runs/`      | table of runs and a record of each run that decided something    |
-| `eco/`       | revision B0 and B1 patches, cases, variant designs and make files |
+| `eco/`       | revision B0 to B2 patches, cases, variant designs and make files  |
 | `views/`     | reviewable hand-off views (LEF, Liberty, SDC, pin table)         |
 
 ## Tools
@@ -157,9 +192,11 @@ SIGNOFF PASS signs the block off.
 
 This runs the model checks and the curve generator's unit test, the four-state
 reset simulation, the wall of four tiles on the RTL of A0 with the link fix
-and on the RTL of both B1 variants, the B1 testbench's held-send case on the
-RTL of A0, b0 and b1, the comparison of B1's abstract and pin table with
-A0's, the sign-off's lock, design, bench, coverage and
+and on the RTL of both B1 and both B2 variants, the B1 testbench's held-send
+case on the RTL of A0, b0 and b1, the core reset split bench on the ring
+bridge of B2 and, as its bad input, of A0, the comparison of the B1 and B2
+abstracts and pin tables with A0's, the sign-off's lock, design, bench,
+coverage and
 mutant checks, the flow through placement, the reserved-logic netlist check,
 the scan shift simulation through every chain, a check of the placed database
 for unconstrained endpoints, unmatched constraints, illegal macros and
@@ -169,8 +206,8 @@ model's arithmetic is also run once on a bad input that it must fail (the
 test plan, section 5.4, lists them), as is the exit rule of `make signoff`
 (`test-signoff-verdict-check`). The bad inputs of the checks that only
 `make signoff` runs are run there. `.ci/run` installs what it needs and
-calls it. A clean run took 18.3 minutes (commit df8d380, empty HOME,
-beside release run r33).
+calls it. A clean run took 25.3 minutes (commit 48b3576, empty HOME,
+beside the netlist walls of run r34, which took four more cores).
 
 Further checks of the project: `python3 model/check_model.py` (model arithmetic),
 `python3 model/gen_cases.py --check` (cases match the generator),
@@ -208,18 +245,26 @@ the sign-off and the own layout checks, for both variants, and
 a bad input (`test-eco-gates-check`, `test-base-layers-check`,
 `test-spares-b0-check`).
 
-Revision B1 is built by `make b1-rtl`, `make b1-synth` and
-`make b1-layout B1_VARIANT=b1` (or `b1_flag`) on the final database of its B0
-variant, and checked by `make check-eco-gates-b1` (the spares used since B0,
-all of change 3, at most 30), `make check-eco-timing` (worst setup and hold
-path through each new gate at the slow corner), `make check-base-layers`,
-`make check-spares-b0`, the wall (`make check-wall-b1`,
-`check-wall-netlist-b1` and the `-flag` targets) and
-`signoff run signoff/avezzano_tmo_b1.toml` (and `_b1_flag`);
-`make signoff-b1` runs all of them for both variants. The layout stage
-writes `b1_routing_changes.txt` (`scripts/routing_changes.py`), which lists
-the B0 nets that B1 rewired or that the router routed again. `make
-layout-png-b1` draws `runs/routed_b1.png`.
+Revisions B1 and B2 are built by `make b1-rtl` and `make b1-synth` (or
+`b2-`), and laid out by `make respin-layout RESPIN_VARIANT=b1` (or
+`b1_flag`, `b2`, `b2_flag`; `make b1-layout` and `make b2-layout` lay out
+the first variant) on the final database of the variant below, with
+`flow/scripts/b1_eco.tcl` or `b2_eco.tcl`, which share the spare queries
+and routing of `spare_eco.tcl`. Each variant is checked by
+`make check-eco-gates-respin` (the spares used since the variant below,
+all of the revision's change, at most 30), `make check-eco-timing` (worst
+setup and hold path through each new gate at the slow corner),
+`make check-base-layers`, `make check-spares-b0`, the wall
+(`make check-wall-b1`, `check-wall-b2`, `check-wall-netlist-b1`,
+`check-wall-netlist-b2` and their `-flag` forms), for B2 the split bench
+(`make check-core-reset-split`), and `signoff run
+signoff/avezzano_tmo_b1.toml` (and `_b1_flag`, `_b2`, `_b2_flag`), each
+with `RESPIN_VARIANT` set. `make signoff-b1` and `make signoff-b2` run all
+of them for both variants of a revision. The layout stage writes
+`b1_routing_changes.txt` or `b2_routing_changes.txt`
+(`scripts/routing_changes.py`), which lists the nets below that the
+revision rewired or that the router routed again. `make layout-png-b1` and
+`layout-png-b2` draw `runs/routed_b1.png` and `runs/routed_b2.png`.
 
 The sign-off runs without the kit's extra DRC rules, as a release of a block
 over 10,000 cells does. The idle-power figures of the sign-off (20.5 mW on
@@ -234,14 +279,25 @@ the ECO's reroute has moved setup by up to 0.2 ns from its own estimate
 (runs r22 to r27). The B0 flag's worst path keeps +0.138 ns (b0) and
 +0.114 ns (b0_flag) at the slow corner (r29).
 
-Open: a ring reset in the one or two ring cycles after a node takes a
-request and before its core does loses the access, which the interface
-does not describe (R27); the wall on b1's final netlist takes about 10,700
-more setup cycles than on its RTL, for a reason not found (R28); the wall
+A ring reset less than three ring cycles and one core cycle (about 128 ns)
+after a node takes a request's last flit may drop the access before its
+core starts it, as the Avezzano-TMO Interface, section 5.2, states (R27,
+closed). Open: the walls on the final netlists take about 10,700 to 11,150
+more setup cycles than on the RTL, in A0 as in b1 and b2, for a reason not
+found (R28); the wall
 never stalls the output, never checks what an end tile sends on its outer
 link and never resets the ring during a LUT access that waits for its bank (test plan,
 section 7.4); the B1 held-send case is checked in `make ci` on its west
 failure only, and its east and header checks were seen to fail by hand.
+
+Also open: a tile's core reset clears its link outputs at once while the
+neighbour, on the same clock but its own reset, samples them, which can
+split the neighbour's flip-flops in the same way as R29 (R31, found by
+reasoning, not shown by a test). A core reset of a few core cycles, far
+below the 160 ns that the specification requires, can make the core run a
+pending access a second time in every revision, because the ring side has
+not yet lowered its request (test plan, section 5.5). The split bench
+simulates the ring bridge alone. B2 has not been through a release run.
 
 The sign-off limits plan 62,000 cells, twice the specification's estimate of
 31,000. The synthesized netlist holds 49,723 logic cells, and the
