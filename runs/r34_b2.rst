@@ -15,8 +15,11 @@ flow's eight threads), lays out change 4 on each B1 variant with
 ``make signoff-respin-variant RESPIN_VARIANT=b2`` (and ``b2_flag``), which
 also writes the hand-off views, runs the sign-off with ``--record`` and the
 own checks, and runs the split bench and the wall on the RTL. It works from
-the tree of commit b0cf2d8 with the views and records added after it. It is
-not a release run: no clean checkout ran ``make signoff`` with B2.
+the tree of commit b0cf2d8 with the scan-input fix of the ECO script
+(section 3), which commit 48b3576 holds with the views and record rows that
+the run wrote. It is not a release run: no clean checkout ran ``make
+signoff`` with B2. ``.ci/run`` passed on a clean clone of 48b3576 with an
+empty HOME in 25.3 minutes, beside the run's netlist walls.
 
 The A0 flow took 78 minutes to GDS. Its final database is
 ``3228f89ed2ec...`` (sha1), and A0's wall fails on the RTL and on the final
