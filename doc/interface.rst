@@ -143,7 +143,8 @@ A tile forwards a request whose hop is not 0 with the hop decremented by 1,
 and takes a request whose hop is 0. It answers with a response once the access
 is done, and forwards every response unchanged. At the rated clocks the first
 response flit leaves 8 or 9 ring cycles after the ring edge that took the
-request's last flit. A LUT access adds its wait for the bank, which ends with
+request's last flit, or 4 for error 1 from a core in reset, and at most 9 for
+any access that is not a LUT access. A LUT access adds its wait for the bank, which ends with
 error 2 after 1024 core cycles (section 2.2). The master keeps one access
 outstanding and waits for its response before it sends the next, so at most
 one packet travels on the ring. A packet whose length differs from the table,

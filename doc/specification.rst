@@ -418,7 +418,7 @@ Figure, in cycles                          8 bins   16 bins  32 bins
 =========================================  =======  =======  =======
 Curve build                                4,070    4,072    4,076
 Minimum vertical blanking, H of 8 or more  4,082    4,088    4,100
-Minimum vertical blanking, H = 4           4,080             4,092
+Minimum vertical blanking, H = 4           4,080    4,084    4,092
 =========================================  =======  =======  =======
 
 The build length is the same for every histogram, because each zone takes a
@@ -429,11 +429,11 @@ At H = 4 every line is the first line of a zone row, whose add writes without
 reading (section 3.7), so the blanking is shorter. The testbench's
 ``blanking`` run checks the figure at 8 bins, and the same run on copies of
 the testbench and RTL built with 16 bins gave the figure at 16 bins (run
-r34). The figures at 32 bins and at H = 4 come from trial simulations that
-were not kept as runs, and the figure at 16 bins and H = 4 has not been
-measured. A source that starts the next frame earlier is held
-off. Its pixels wait at the input, none is lost, and every pixel keeps the
-latency of 20 cycles.
+r34). The same runs on the edges case, written for each size, gave the
+figures at H = 4 for 8 and 16 bins (run r35). The figures at 32 bins come
+from trial simulations that were not kept as runs. A source that starts the
+next frame earlier is held off. Its pixels wait at the input, none is lost,
+and every pixel keeps the latency of 20 cycles.
 
 A neighbour's set is used from the next frame only if it completes before that
 frame starts (section 6.4). Each link sends a word every three cycles, so a
