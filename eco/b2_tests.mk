@@ -14,10 +14,10 @@ SPLIT_EARLY = ^FAIL release core_ready 1,
 # Every ring flop of the bridge split between the old and the new
 # core_ready at a core reset edge
 check-core-reset-split: b2-rtl
-	tests/bridge/run.sh --rtl $(B2_RTL) --work $(SPLIT_DIR)/b2
+	tests/split_run.sh bridge --rtl $(B2_RTL) --work $(SPLIT_DIR)/b2
 
 check-core-reset-split-flag: b2-rtl
-	tests/bridge/run.sh --rtl $(B2_FLAG_RTL) --work $(SPLIT_DIR)/b2_flag
+	tests/split_run.sh bridge --rtl $(B2_FLAG_RTL) --work $(SPLIT_DIR)/b2_flag
 
 # The A0 bridge reads core_ready straight into its state machine and must
 # fail on a pending access that is never answered. B2 with rst_meta out of
@@ -25,14 +25,14 @@ check-core-reset-split-flag: b2-rtl
 # and must fail on it.
 test-core-reset-split-check: b2-rtl
 	mkdir -p $(SPLIT_DIR)
-	! tests/bridge/run.sh --rtl rtl --work $(SPLIT_DIR)/a0 > $(SPLIT_DIR)/a0.log
+	! tests/split_run.sh bridge --rtl rtl --work $(SPLIT_DIR)/a0 > $(SPLIT_DIR)/a0.log
 	grep -q "$(SPLIT_HANG)" $(SPLIT_DIR)/a0.log
 	rm -rf $(SPLIT_DIR)/rst_meta
 	mkdir -p $(SPLIT_DIR)/rst_meta
 	cp -r $(B2_RTL) $(SPLIT_DIR)/rst_meta/rtl
 	patch -d $(SPLIT_DIR)/rst_meta/rtl -p1 -s --fuzz=0 --no-backup-if-mismatch \
 	  < tests/cases/unit_mutants/rst_meta_unreset.patch
-	! tests/bridge/run.sh --rtl $(SPLIT_DIR)/rst_meta/rtl --work $(SPLIT_DIR)/rst_meta/run \
+	! tests/split_run.sh bridge --rtl $(SPLIT_DIR)/rst_meta/rtl --work $(SPLIT_DIR)/rst_meta/run \
 	  > $(SPLIT_DIR)/rst_meta.log
 	grep -q "$(SPLIT_EARLY)" $(SPLIT_DIR)/rst_meta.log
 	@echo "cases: 2 passed, 0 failed"

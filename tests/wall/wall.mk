@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------
-# wall.mk    Wall runs of revisions B1 and B2, reset bad inputs
+# wall.mk    Wall runs of revisions B1 to B3, reset bad inputs
 # ----------------------------------------------------------------
 
 .PHONY: check-wall-b1 check-wall-b1-flag check-wall-netlist-b1 check-wall-netlist-b1-flag \
         check-wall-b2 check-wall-b2-flag check-wall-netlist-b2 check-wall-netlist-b2-flag \
+        check-wall-b3 check-wall-b3-flag check-wall-netlist-b3 check-wall-netlist-b3-flag \
         test-wall-reset-check test-wall-ring-check
 
 WALL_DIR     ?= build/wall
@@ -64,6 +65,32 @@ check-wall-netlist-b2:
 check-wall-netlist-b2-flag:
 	tests/wall/run.sh --netlist $(WALL_NETLIST_B2_FLAG) --case tests/cases/wall_b1_flag \
 	  --work $(WALL_DIR)/netlist_b2_flag --items $(FAILED_ITEMS)/$@.txt
+
+# B3 sends the words of a set in the same cycles as B1 while the
+# neighbour takes each at once, so each variant runs the case of its B1
+# variant too.
+WALL_B3_RTL          ?= build/b3/rtl
+WALL_B3_FLAG_RTL     ?= build/b3_flag/rtl
+WALL_NETLIST_B3      ?= build/flow/results/ihp-sg13g2/avezzano_tmo/b3/6_final.v
+WALL_NETLIST_B3_FLAG ?= build/flow/results/ihp-sg13g2/avezzano_tmo/b3_flag/6_final.v
+
+check-wall-b3:
+	python3 model/wall_model.py --check
+	tests/wall/run.sh --rtl $(WALL_B3_RTL) --case tests/cases/wall_b1 --work $(WALL_DIR)/b3 \
+	  --items $(FAILED_ITEMS)/$@.txt
+
+check-wall-b3-flag:
+	python3 model/wall_model.py --check
+	tests/wall/run.sh --rtl $(WALL_B3_FLAG_RTL) --case tests/cases/wall_b1_flag --work $(WALL_DIR)/b3_flag \
+	  --items $(FAILED_ITEMS)/$@.txt
+
+check-wall-netlist-b3:
+	tests/wall/run.sh --netlist $(WALL_NETLIST_B3) --case tests/cases/wall_b1 --work $(WALL_DIR)/netlist_b3 \
+	  --items $(FAILED_ITEMS)/$@.txt
+
+check-wall-netlist-b3-flag:
+	tests/wall/run.sh --netlist $(WALL_NETLIST_B3_FLAG) --case tests/cases/wall_b1_flag \
+	  --work $(WALL_DIR)/netlist_b3_flag --items $(FAILED_ITEMS)/$@.txt
 
 # ----------------------------------------------------------------
 # Bad inputs of the reset checks

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------
-# run.sh    Ring bridge core reset split on an RTL folder
+# split_run.sh    Reset split bench of one unit on an RTL folder
 # ----------------------------------------------------------------
 
 set -euo pipefail
@@ -8,7 +8,7 @@ set -euo pipefail
 # Paths given are taken from where the script is called.
 start="$PWD"
 here() { case "$1" in /*) echo "$1" ;; *) echo "$start/$1" ;; esac; }
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/.."
 
 give_up() {
     echo "FAIL $1"
@@ -16,9 +16,26 @@ give_up() {
     exit 1
 }
 
-bench=tests/bridge/bridge_split_tb.sv
+# Bench, top, RTL files and title of each unit
+unit="${1:-}"
+[ $# -gt 0 ] && shift
+case "$unit" in
+    bridge)
+        bench=tests/bridge/bridge_split_tb.sv
+        top=bridge_split_tb
+        files=(ring_bridge.sv sync_2ff.sv reset_sync.sv)
+        title="Ring bridge split" ;;
+    link)
+        bench=tests/link/link_split_tb.sv
+        top=link_split_tb
+        files=(exchange_link.sv)
+        title="Exchange link split" ;;
+    *)
+        echo "FAIL unit must be bridge or link, not '$unit'"; exit 2 ;;
+esac
+
 rtl_dir=rtl
-work=build/bridge/rtl
+work=build/$unit/rtl
 limit=120
 plusargs=()
 
@@ -35,20 +52,20 @@ for tool in iverilog vvp timeout; do
     command -v "$tool" > /dev/null || give_up "$tool not found"
 done
 [ -d "$rtl_dir" ] || give_up "RTL folder $rtl_dir not found"
-sources=("$rtl_dir/ring_bridge.sv" "$rtl_dir/sync_2ff.sv" "$rtl_dir/reset_sync.sv")
+sources=("${files[@]/#/$rtl_dir/}")
 for file in "$bench" "${sources[@]}"; do
     [ -f "$file" ] || give_up "$file not found"
 done
 mkdir -p "$work"
 
-echo "Ring bridge split on the RTL ${rtl_dir#"$PWD"/}"
+echo "$title on the RTL ${rtl_dir#"$PWD"/}"
 
 # ----------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------
 
 rm -f "$work/sim"
-if ! iverilog -g2012 -o "$work/sim" -s bridge_split_tb "$bench" "${sources[@]}" > "$work/compile.log" 2>&1; then
+if ! iverilog -g2012 -o "$work/sim" -s "$top" "$bench" "${sources[@]}" > "$work/compile.log" 2>&1; then
     tail -n 20 "$work/compile.log"
     give_up "does not compile (see $work/compile.log)"
 fi
