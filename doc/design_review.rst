@@ -253,8 +253,9 @@ cases below. R24 is carried into B1 as change 3.
 |      | In run r34 A0's netlist took   |          |                                |                                      |
 |      | 258,339 against 247,192 on its |          |                                |                                      |
 |      | RTL, and b2 and b2_flag show   |          |                                |                                      |
-|      | the same gaps, so the gap is   |          |                                |                                      |
-|      | not B1's. The cause is not     |          |                                |                                      |
+|      | the same gaps, as do b3 and    |          |                                |                                      |
+|      | b3_flag in run r35, so the gap |          |                                |                                      |
+|      | is not B1's. The cause is not  |          |                                |                                      |
 |      | known.                         |          |                                |                                      |
 +------+--------------------------------+----------+--------------------------------+--------------------------------------+
 
@@ -264,7 +265,8 @@ cases below. R24 is carried into B1 as change 3.
 A case built from the interface's reset rules and a reading of the verdict
 of ``make signoff`` found the first two cases below, and a search for the
 first's kind of crossing elsewhere found the third. R29 is carried into B2
-as change 4.
+as change 4, and R31 into B3 as change 5, which the link split bench then
+showed failing on A0's RTL.
 
 +------+--------------------------------+----------+--------------------------------+--------------------------------------+
 | ID   | Failing case                   | Severity | Fix                            | Covered by                           |
@@ -293,26 +295,31 @@ as change 4.
 |      | link fault of R24.             |          | is listed. A run that cannot   |                                      |
 |      |                                |          | be judged is never accepted.   |                                      |
 +------+--------------------------------+----------+--------------------------------+--------------------------------------+
-| R31  | A tile's core reset clears its | Minor    | None yet.                      | Open.                                |
-|      | link outputs (``tx_valid`` and |          |                                |                                      |
-|      | ``rx_ready``) at once, and the |          |                                |                                      |
-|      | neighbour, on the same clock   |          |                                |                                      |
-|      | but its own reset, samples     |          |                                |                                      |
-|      | them as data. A reset that     |          |                                |                                      |
-|      | falls inside the setup window  |          |                                |                                      |
-|      | of a ``clk_core`` edge could   |          |                                |                                      |
-|      | split the neighbour's          |          |                                |                                      |
-|      | flip-flops that read them.     |          |                                |                                      |
-|      | This follows from the          |          |                                |                                      |
-|      | structure and is not shown by  |          |                                |                                      |
-|      | a test.                        |          |                                |                                      |
+| R31  | A tile's core reset clears its | Minor    | On each link only ``tx_valid`` | ``make check-link-split`` on B3's    |
+|      | link outputs (``tx_valid`` and |          | reads ``tx_ready``, and the    | RTL and its bad input on A0's        |
+|      | ``rx_ready``) at once, and the |          | word register and the send     | (``make ci``), both ports. Revision  |
+|      | neighbour, on the same clock   |          | skid load only while the port  | B3 signed off in run r35.            |
+|      | but its own reset, samples     |          | is empty, change 5 of revision |                                      |
+|      | them as data. In A0 to B2      |          | B3. The receive port is left   |                                      |
+|      | ``tx_ready`` reaches 34        |          | as it is, because a split of   |                                      |
+|      | flip-flops of the send port,   |          | its two flip-flops that read   |                                      |
+|      | so a fall inside the setup and |          | ``rx_valid`` lasts one cycle   |                                      |
+|      | hold window of a ``clk_core``  |          | and loses or repeats no word.  |                                      |
+|      | edge can send a word twice,    |          | A0 to B2 keep the fault as     |                                      |
+|      | drop one, or send one that     |          | released.                      |                                      |
+|      | mixes two, and a mixed header  |          |                                |                                      |
+|      | can open a set whose number    |          |                                |                                      |
+|      | was never sent. The split      |          |                                |                                      |
+|      | bench shows 320 of 816 send    |          |                                |                                      |
+|      | trials failing on A0's RTL.    |          |                                |                                      |
 +------+--------------------------------+----------+--------------------------------+--------------------------------------+
 
 6 Open Items
 ============
 
-R28 and R31 are open, and R27 is closed by the window given in the
-Avezzano-TMO Interface, section 5.2. R29 is closed in revision B2, while
-A0, B0 and B1 keep it as released. R24 is closed in revision B1, while A0
+R28 is open, and R27 is closed by the window given in the Avezzano-TMO
+Interface, section 5.2. R31 is closed in revision B3, while A0 to B2 keep it
+as released. R29 is closed in revision B2, while A0, B0 and B1 keep it as
+released. R24 is closed in revision B1, while A0
 and both variants of B0 keep the fault as released. Every other finding is covered
 by the runs named in its row.

@@ -254,12 +254,13 @@ the one for test generation. After stitching, chains 0 to 5 hold 705
 flip-flops each, chain 6 holds 700 and chain 7 holds 114 (run r30, scan
 shift simulation of the final netlist).
 
-9 Revisions B0 to B2
+9 Revisions B0 to B3
 ====================
 
 A0 ships without two changes, which belong to revision B0, B0 without a
-third, which belongs to revision B1, and B1 without a fourth, which belongs
-to revision B2. Each is a metal-only change of the
+third, which belongs to revision B1, B1 without a fourth, which belongs to
+revision B2, and B2 without a fifth, which belongs to revision B3. Each is a
+metal-only change of the
 routed database before it that uses spare cells alone and adds no port and
 no cell, so its outline and pins are those of A0. Its views are written from
 its own database in the same way. The changes are listed below.
@@ -272,11 +273,14 @@ Change             Effect                                                       
 2 Late-set flag    STATUS bit 15 becomes a sticky flag, readable over the ring,  In both variants
                    set when a neighbour's edge curves arrive after the next
                    frame has started
-3 Link abandon     A new build or a disable also clears the send skid buffer,    In both variants of B1 and B2
+3 Link abandon     A new build or a disable also clears the send skid buffer,    In both variants of B1 to B3
                    so that an abandoned set leaves no data word behind
-4 Core-reset sync  The ring side reads the core reset through a synchronizer,    In both variants of B2
+4 Core-reset sync  The ring side reads the core reset through a synchronizer,    In both variants of B2 and B3
                    so that a core reset during a ring access never leaves the
                    access unanswered
+5 Link send ready  Only ``tx_valid`` reads ``tx_ready``, so that a               In both variants of B3
+                   neighbour's core reset never makes the send port repeat,
+                   drop or mix a word
 =================  ============================================================  ==============================
 
 In A0 the overlay bit is stored and readable without effect (Avezzano-TMO
@@ -297,18 +301,28 @@ is laid out on each B1 variant in the same way, ``b2`` on ``b1`` and
 ring clock and two spare inverters, and moves the inputs of the bridge's
 state machine that read the core-ready flag (Avezzano-TMO Block
 Specification, section 9.6). Its views are committed under
-``views/avezzano_tmo-b2/`` and ``views/avezzano_tmo-b2_flag/``. The table
+``views/avezzano_tmo-b2/`` and ``views/avezzano_tmo-b2_flag/``. B3 is
+laid out on each B2 variant, ``b3`` on ``b2`` and ``b3_flag`` on
+``b2_flag``. Change 5 takes a spare inverter and a spare mux on each link
+and moves three inputs of each send port (Avezzano-TMO Block
+Specification, section 9.7). Its views are committed under
+``views/avezzano_tmo-b3/`` and ``views/avezzano_tmo-b3_flag/``. The table
 below gives the revision that a chip takes and the views that it is timed
 with.
 
 =============================  ==========  ====================================  ==============================
 Chip                           Revision    Timing models and constraints         Carries
 =============================  ==========  ====================================  ==============================
-Overlay skip approved          b2          ``views/avezzano_tmo-b2/``            Changes 1, 2, 3 and 4
-Overlay skip not approved      b2_flag     ``views/avezzano_tmo-b2_flag/``       Changes 2, 3 and 4
+Overlay skip approved          b3          ``views/avezzano_tmo-b3/``            Changes 1 to 5
+Overlay skip not approved      b3_flag     ``views/avezzano_tmo-b3_flag/``       Changes 2 to 5
 =============================  ==========  ====================================  ==============================
 
-A0, B0 and B1 stay released as they are. All of them can leave a ring
+A0, B0, B1 and B2 stay released as they are. All of them can send a link
+word twice, drop one or send one that mixes two when a neighbour's core
+reset falls inside the setup and hold window of a ``clk_core`` edge
+(Avezzano-TMO Interface, section 1.3). A chip built with one of them must
+accept that the neighbour may then take a wrong set number or miss a set
+until the next build. A0, B0 and B1 can also leave a ring
 access unanswered when a tile's core reset falls inside the setup and hold
 window of a ring clock edge, and the master then waits until the ring is
 reset (Avezzano-TMO Interface, section 5.2). A chip built with one of them
@@ -321,22 +335,31 @@ again beside the new wires and 41 others, mainly of the clock tree, that it
 also routes again when the B0 database is routed with no change at all
 (trial run r32). B2 rewires four B1 nets, among them the bridge's ring
 reset, and the router routes 36 others again with their connections
-unchanged, 3 of them beside the new wires (run r34). The clock buffers and
-their placement are those of A0.
+unchanged, 3 of them beside the new wires (run r34). B3 rewires 13 B2
+nets, and the router routes 45 others again (44 in b3_flag), 6 (5) of them
+beside the new wires (run r35). The clock buffers and their placement are
+those of A0.
 
-The pin table and the abstract of every B0, B1 and B2 variant equal A0's. The clock tree
+The pin table and the abstract of every B0 to B3 variant equal A0's. The clock tree
 is A0's: the sign-off's frozen check compares it with A0's database, and the
 block's clock check reads the same insertion delay (2.691 ns) and skew
 (0.533 ns) on ``clk_core`` at the slow corner in B0 (runs r29 and r30), and
 2.689 ns and 0.532 ns in both B1 variants (run r32), and 2.690 ns and
-0.532 ns in b2 and 2.689 ns and 0.532 ns in b2_flag (run r34), where some
-clock nets are routed again. The timing models
+0.532 ns in b2 and 2.689 ns and 0.532 ns in b2_flag (run r34), and
+2.690 ns and 0.536 ns in both B3 variants (run r35), where some clock nets
+are routed again. The timing models
 differ from A0's by at most 18 ps at the slow corner and 5 ps at the fast
 corner, from the changed routing's parasitics, so a chip timed with A0's
 models is re-timed with those of the variant that it takes. Compared value
 by value over every table of the committed models, delays and transitions
 together, B2's differ from A0's by at most 19.6 ps (b2) and 16.8 ps
-(b2_flag) at the slow corner and 7.7 ps at the fast corner (run r34).
+(b2_flag) at the slow corner and 7.7 ps at the fast corner (run r34). B3's
+differ most on the send ports, where the setup constraint of
+``xw_tx_ready`` and ``xe_tx_ready`` falls by up to 1.03 ns at the slow
+corner, their hold constraint moves by up to 0.11 ns and the
+clock-to-output of ``xw_tx_valid`` and ``xe_tx_valid`` rises by up to
+0.17 ns, and elsewhere by at most 55.7 ps at the slow corner and 18.3 ps at
+the fast corner (run r35).
 
 10 Fill and Density
 ===================

@@ -90,7 +90,10 @@ cycles for which no pixel is ready, for example after gaps at the input.
 Each link has a send port (``tx``) and a receive port (``rx``), which work
 independently. Words follow the transfer rule of the video ports, and the
 block never withdraws ``tx_valid`` or changes ``tx_data`` while ``tx_ready``
-is low. The set and word formats and the rules for sending and receiving are
+is low. Only revision B3 keeps this rule when the neighbour's core reset
+clears ``tx_ready`` inside the setup and hold window of a clock edge. A0 to
+B2 can then change ``tx_data`` under ``tx_valid``, so that one word is sent
+twice, dropped or mixed with the next. The set and word formats and the rules for sending and receiving are
 given in the Avezzano-TMO Block Specification, section 6.
 
 The receive port keeps ``rx_ready`` high while its link is enabled and it can

@@ -479,6 +479,13 @@ nothing. A link enabled after a ``build_done`` sends from the next
 takes no set number. The input hold-off never waits for a send, so a neighbour
 that is absent, held in reset or disabled cannot stop the tile's video.
 
+From revision B3 on, only ``tx_valid`` reads ``tx_ready``, so a neighbour's
+core reset at any point of the clock period leaves the port either holding
+its word until the neighbour takes it after its release or going on with the
+next word, and every word is sent once and whole. In A0 to B2 such a reset
+can send one word twice, drop one, or send a word that mixes two (section
+9.7).
+
 6.3 Receiver
 ------------
 
@@ -670,7 +677,7 @@ its insertion delay at or below 3.0 ns and its skew at or below 0.6 ns at the
 slow corner, with maximum wire parasitics, over every register and SRAM
 clock pin.
 
-9 Test, Spare Cells and Revisions B0 to B2
+9 Test, Spare Cells and Revisions B0 to B3
 ==========================================
 
 9.1 Scan
@@ -753,6 +760,10 @@ b2         Those of b1, then ``core_ready_sync``                ``build/b2``
            (section 9.6)
 b2_flag    Those of b1_flag, then ``core_ready_sync``           ``build/b2_flag``
            (section 9.6)
+b3         Those of b2, then ``link_ready``,                    ``build/b3``
+           ``link_ready_test`` (section 9.7)
+b3_flag    Those of b2_flag, then ``link_ready``,               ``build/b3_flag``
+           ``link_ready_test`` (section 9.7)
 =========  ===================================================  =================
 
 In change 1 the tally stage's window ID selects the window's active overlay
@@ -1029,6 +1040,76 @@ than in B1, and an access may be answered with error 1 up to five ring
 cycles after the release of ``rst_core_n`` (Avezzano-TMO Interface, section
 5.3). The split bench of the Avezzano-TMO Test Plan, section 5.5, shows the
 fault on A0's RTL and its absence on B2's.
+
+9.7 Revision B3
+---------------
+
+Revision B3 is a metal-only change of B2's routed databases, under the same
+rules as B0 (section 9.3). It takes only spare cells that B0 to B2 left
+free and keeps every cell and connection of their changes. It carries
+change 5 below, and it is built in two variants, one on each B2 variant.
+
+=================  ============================================================  =====  =====
+Change             Implementation in B3                                          Cells  Limit
+=================  ============================================================  =====  =====
+5 Link send ready  On each link only ``tx_valid`` reads ``tx_ready``. The word   4      30
+                   register and the send skid load only while ``tx_valid`` is
+                   low, so that a neighbour's core reset that clears
+                   ``tx_ready`` at any point of the clock period never splits
+                   the port's flip-flops (section 6.2).
+=================  ============================================================  =====  =====
+
+The variants are listed below. Each applies the patches of its B2 variant,
+then ``link_ready`` and ``link_ready_test`` (section 9.4), and ``make
+b3-rtl`` writes the copies. ``link_ready`` changes only the link's send
+port. ``link_ready_test`` changes only the testbench's check of the east
+send's pace after a release (Avezzano-TMO Test Plan, section 6.1), and the
+model of B1 serves B3 unchanged.
+
+=========  ==========================  =============
+Variant    Laid out on                 Changes
+=========  ==========================  =============
+b3         b2's final database         1, 2, 3, 4, 5
+b3_flag    b2_flag's final database    2, 3, 4, 5
+=========  ==========================  =============
+
+In A0 to B2 a word taken from the send port is decided by 34 flip-flops at
+once: ``tx_valid``, the skid's valid flag and the load enable of the 32
+``tx_data`` flip-flops all read ``tx_ready``. The tiles share ``clk_core``,
+but a neighbour's core reset clears its ``rx_ready`` asynchronously, so a
+fall inside the setup and hold window of an edge could leave one word on the
+port and in the skid, drop a word, or put a word on the port that mixes the
+bits of two. Synthesis forms ``tx_valid & ~tx_ready`` in one NOR2B, whose
+output, directly or through an inverter and buffers, is the only form of
+``tx_ready`` that the port's flip-flops read. Change 5 feeds the NOR2B's
+``tx_ready`` input from a spare inverter of ``tx_valid``, which turns its
+output into ``tx_valid``, and gives the NAND2 that forms the next state of
+``tx_valid`` a spare mux that selects the inverse of that state, from
+``tx_ready`` while a word is on the port and from the waiting word
+otherwise. The spare cells of each link are listed below.
+
+=====  =====  =======================================  ================================  =============
+Cells  Kind   Inputs                                   Output                            Placed beside
+=====  =====  =======================================  ================================  =============
+1      inv    ``tx_valid``                             ``tx_empty``, to the NOR2B        The NOR2B
+1      mux2   S ``tx_valid``, A0 the NAND2's former    ``tx_valid_next_n``, to both      The NAND2
+              input, A1 ``tx_ready``                   inputs of the NAND2
+=====  =====  =======================================  ================================  =============
+
+After a word is taken the port is empty for one cycle before the next word
+or the skid's word is loaded. The sender pushes a word every three cycles at
+most, so a neighbour that takes every word at once sees the same cycles as
+in B2. After a stall, the words waiting at the port, in the skid and in the
+fetch register go out one every two cycles rather than back to back. The ECO script (``flow/scripts/b3_eco.tcl``) finds the NOR2B from
+``tx_valid``'s register and the NAND2 from its D input, and stops with an
+error where the structure differs. The receive port reads ``rx_valid`` in
+one flip-flop while its word register is free, and in the skid's valid flag
+and ``rx_ready`` while the register is full, where a split leaves at most one
+cycle in which ``rx_ready`` is high with the skid full or low with it empty.
+The neighbour's ``tx_valid`` stays low for the whole of its core reset, so
+no word is lost or taken twice, and the receive port is unchanged. The split
+bench of the Avezzano-TMO Test Plan, section 5.6, shows the fault on A0's
+RTL and on B2's, and its absence on B3's on both ports.
 
 10 Floorplan
 ============

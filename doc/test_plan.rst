@@ -569,10 +569,10 @@ made for B0 alone are listed below.
 |                           |                                  | patched model's arithmetic passes.                 |              |
 +---------------------------+----------------------------------+----------------------------------------------------+--------------+
 
-5.3 Checks of revisions B1 and B2
----------------------------------
+5.3 Checks of revisions B1 to B3
+--------------------------------
 
-Revisions B1 and B2 are checked in ``make signoff`` for each variant on its
+Revisions B1 to B3 are checked in ``make signoff`` for each variant on its
 final database. Against A0 each runs the sign-off's frozen check,
 ``check-base-layers`` and ``check-spares-b0`` as B0 does, and against the
 variant that it is laid out on it runs the checks below (``RESPIN_VARIANT``
@@ -585,8 +585,8 @@ own checks run in ``make signoff`` beside them.
 | Target                     | Runs                                | Checks and limit                                  | Where   |
 +============================+=====================================+===================================================+=========+
 | ``check-eco-gates-respin`` | ``scripts/check_eco_gates.tcl``     | The items of ``check-eco-gates`` against the      | signoff |
-|                            | with ``ECO_CHANGE`` 3 (B1) or 4     | variant below, with every spare put to use since  |         |
-|                            | (B2)                                | it counted for the revision's change, at most 30  |         |
+|                            | with ``ECO_CHANGE`` 3 (B1), 4 (B2)  | variant below, with every spare put to use since  |         |
+|                            | or 5 (B3)                           | it counted for the revision's change, at most 30  |         |
 |                            |                                     | gates                                             |         |
 +----------------------------+-------------------------------------+---------------------------------------------------+---------+
 | ``check-eco-timing``       | ``scripts/check_eco_timing.tcl``    | Worst setup and hold path through each new gate   | signoff |
@@ -594,25 +594,32 @@ own checks run in ``make signoff`` beside them.
 |                            |                                     | derates and propagated clocks, every driver on it |         |
 |                            |                                     | annotated, slack at least 0                       |         |
 +----------------------------+-------------------------------------+---------------------------------------------------+---------+
-| ``check-respin-views``     | ``cmp`` of the committed views      | The abstract and the pin table of each B1 and B2  | ci      |
-|                            |                                     | variant equal A0's                                |         |
+| ``check-respin-views``     | ``cmp`` of the committed views      | The abstract and the pin table of each B1, B2 and | ci      |
+|                            |                                     | B3 variant equal A0's                             |         |
 +----------------------------+-------------------------------------+---------------------------------------------------+---------+
 | ``check-wall-b1``,         | ``tests/wall/run.sh`` on the        | The wall checks of section 7.2 against the        | ci      |
 | ``check-wall-b1-flag``     | variant's RTL                       | variant's own wall case                           |         |
 +----------------------------+-------------------------------------+---------------------------------------------------+---------+
-| ``check-wall-b2``,         | ``tests/wall/run.sh`` on the        | The same against the wall case of the B1 variant  | ci      |
-| ``check-wall-b2-flag``     | variant's RTL                       | below                                             |         |
+| ``check-wall-b2``,         | ``tests/wall/run.sh`` on the        | The same against the wall case of the B1 variant  | signoff |
+| ``check-wall-b2-flag``,    | variant's RTL                       | that it descends from                             | (B2),   |
+| ``check-wall-b3``,         |                                     |                                                   | ci (B3) |
+| ``check-wall-b3-flag``     |                                     |                                                   |         |
 +----------------------------+-------------------------------------+---------------------------------------------------+---------+
 | ``check-wall-netlist-b1``, | ``tests/wall/run.sh`` on the        | The same on four instances of the final netlist   | signoff |
-| ``check-wall-netlist-b2``  | variant's final netlist             |                                                   |         |
+| ``check-wall-netlist-b2``, | variant's final netlist             |                                                   |         |
+| ``check-wall-netlist-b3``  |                                     |                                                   |         |
 | and their ``-flag`` forms  |                                     |                                                   |         |
 +----------------------------+-------------------------------------+---------------------------------------------------+---------+
 | ``check-core-reset-split`` | The split bench (section 5.5) on    | Every access answered once after a split core     | ci      |
 | and its ``-flag`` form     | the variant's ring bridge           | reset, and served after the release               |         |
 +----------------------------+-------------------------------------+---------------------------------------------------+---------+
+| ``check-link-split`` and   | The link split bench (section 5.6)  | The send port's rule and every word sent once and | ci      |
+| its ``-flag`` form         | on the variant's exchange link      | whole after a split neighbour reset, and every    |         |
+|                            |                                     | word received once with whole sets completed      |         |
++----------------------------+-------------------------------------+---------------------------------------------------+---------+
 
-The layout stage also writes ``b1_routing_changes.txt`` or
-``b2_routing_changes.txt`` beside the flow's reports, from
+The layout stage also writes ``b1_routing_changes.txt``,
+``b2_routing_changes.txt`` or ``b3_routing_changes.txt`` beside the flow's reports, from
 ``scripts/routing_changes.py`` on the DEF files of the variant below and of
 the new one. It lists the nets that the revision added, the nets below that
 it rewired, and the nets below that the detailed router routed again with their
@@ -764,6 +771,10 @@ shares its script and bad input with ``check-fourstate``.
 |                            | of the core-reset synchronizer out of  |                                              |          |
 |                            | its reset (mutant 99)                  |                                              |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
+| ``test-link-split-check``  | The link split bench on A0's exchange  | ``FAIL words duplicate data word N taken at  | ci       |
+|                            | link, whose send port reads            | edge N, after the data word N``              |          |
+|                            | ``tx_ready`` in 34 flip-flops          |                                              |          |
++----------------------------+----------------------------------------+----------------------------------------------+----------+
 
 5.5 Core reset split bench
 --------------------------
@@ -814,6 +825,52 @@ counts such repeats on a ``Retaken`` line and fails them only at the legal
 length of 22 core cycles. The bench simulates the three bridge files alone,
 with behavioural models of the node and the core.
 
+5.6 Link split bench
+--------------------
+
+``tests/link/link_split_tb.sv`` tests one exchange link (the east one)
+against a neighbour's core reset that falls at a ``clk_core`` edge. The
+tiles share the clock, but the neighbour's reset clears its ``rx_ready``
+and ``tx_valid`` at any point of the period. As in section 5.5, two copies
+run the same case, one with the reset 0.1 ns before the split edge and one
+0.1 ns after it, and just after the edge the copy that runs on takes, for
+each flip-flop of the link, its own value or the other copy's. Every
+flip-flop that differs is split alone and in every combination with the
+others, and the 32-bit registers by nine fixed masks (all old, all new,
+each half, alternate bits and three fixed pseudo-random words).
+
+On the send side the neighbour takes every word, or stalls so that the skid
+fills, and its reset clears ``tx_ready`` at the header or at data words 2
+to 5, 29 to 32 and 60 to 63. After the split edge no word may be withdrawn
+or changed while ``tx_ready`` is low. After the neighbour's release, 22 or
+64 cycles later, the words that it takes must go on from the word on the
+port or the one after it, each once and whole, through the end of the set
+and the whole set after the next ``build_done``. On the receive side the
+neighbour's reset clears ``rx_valid`` while the word register is free or
+full, its data held. Every word written to the curve bank must be a word of
+the neighbour's sets at its own address, written once, no set may complete
+with a word of another, and the neighbour's next whole set must complete.
+Runs with no reset check the bench itself. The results below are from the
+runs of the targets in run r35.
+
+=====================================  ======  =====  =========================================================
+RTL and target                         Trials  Time   Result
+=====================================  ======  =====  =========================================================
+B3, ``check-link-split``               704     6 s    9 of 9 checks pass
+B3 flag, ``check-link-split-flag``     704     8 s    9 of 9 checks pass
+A0, ``test-link-split-check``          1,104   13 s   ``words`` fails 320 of 816 send trials; the port rule and
+                                                      the receive side pass
+B2                                     1,104   13 s   As A0
+=====================================  ======  =====  =========================================================
+
+A0's send failures are a data word taken twice (16), a word skipped (16), a
+word that mixes two (224), and a stale word in place of the header (64),
+from splits with the skid full, a word being pushed into the skid, or the
+header on the port. On the receive side only ``word_valid``, or the skid's
+valid flag and ``rx_ready`` together, differ at the split, and every
+revision passes. The bench builds the east link only and splits at the
+edges listed, not at every word of a set.
+
 6 Surviving Mutants
 ===================
 
@@ -860,13 +917,18 @@ it 330 cycles after the last pixel of frame 2, with ``xe_tx_ready`` high and
 both receive ports quiet from 16 cycles before the release. At that point
 the build works on zone 2 in bank 0, while the east send reads banks 1 and
 3, so nothing may slow the send. Of the first 24 words after the release,
-the gaps from the third word on must all be equal (3 cycles). With the
-mutant in, the run fails with::
+the gaps from the third word on must all be equal (3 cycles). In revision
+B3 the words buffered at the port, in the skid and in the fetch register at
+the release go out one every two cycles, so its testbench (``eco/``
+``link_ready_test.patch``) compares the gaps from the fourth word on. With
+the mutant in, the run fails with::
 
     BENCH FAIL: east link word 6 after the release beside the curve build took 4 cycles,
     the others 3, so a build access to another bank held it
 
 and it passes without the mutant, with the words still equal to the case's.
+B3's testbench fails the same way on B3's RTL with the mutant in (word 4,
+4 cycles against 3), and passes without it (run r35).
 The release point follows the RTL's zone order, which the specification
 leaves free, so the check belongs to this RTL. Release points from 300 to
 360 cycles pass on the design and fail on the mutant.

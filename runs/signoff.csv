@@ -111,3 +111,35 @@ avezzano_tmo_b2_flag,setup_slack_ns,0.090266
 avezzano_tmo_b2_flag,synth_cells,103000
 avezzano_tmo_b2_flag,timed_endpoints,29734
 avezzano_tmo_b2_flag,wire_length_um,3.684e+06
+avezzano_tmo_b3,bench_cycles,412423
+avezzano_tmo_b3,bench_latency_cycles,20
+avezzano_tmo_b3,bench_pixels_per_cycle,1
+avezzano_tmo_b3,cell_area_um2,986036
+avezzano_tmo_b3,core_area_um2,3.28013e+06
+avezzano_tmo_b3,die_area_um2,3.36139e+06
+avezzano_tmo_b3,excepted_endpoints,2318
+avezzano_tmo_b3,exceptions,15
+avezzano_tmo_b3,hold_slack_ns,0.046125
+avezzano_tmo_b3,max_delays_ns,47.518
+avezzano_tmo_b3,period_ns,7.518
+avezzano_tmo_b3,power_mw,20.5446
+avezzano_tmo_b3,setup_slack_ns,0.086294
+avezzano_tmo_b3,synth_cells,103132
+avezzano_tmo_b3,timed_endpoints,29736
+avezzano_tmo_b3,wire_length_um,3.69269e+06
+avezzano_tmo_b3_flag,bench_cycles,412423
+avezzano_tmo_b3_flag,bench_latency_cycles,20
+avezzano_tmo_b3_flag,bench_pixels_per_cycle,1
+avezzano_tmo_b3_flag,cell_area_um2,986036
+avezzano_tmo_b3_flag,core_area_um2,3.28013e+06
+avezzano_tmo_b3_flag,die_area_um2,3.36139e+06
+avezzano_tmo_b3_flag,excepted_endpoints,2318
+avezzano_tmo_b3_flag,exceptions,15
+avezzano_tmo_b3_flag,hold_slack_ns,0.046126
+avezzano_tmo_b3_flag,max_delays_ns,47.518
+avezzano_tmo_b3_flag,period_ns,7.518
+avezzano_tmo_b3_flag,power_mw,20.5423
+avezzano_tmo_b3_flag,setup_slack_ns,0.086336
+avezzano_tmo_b3_flag,synth_cells,102978
+avezzano_tmo_b3_flag,timed_endpoints,29734
+avezzano_tmo_b3_flag,wire_length_um,3.6848e+06

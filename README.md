@@ -9,9 +9,41 @@ east tiles, passes it through a 9x9x9 3D LUT by tetrahedral interpolation, and
 sends 30-bit RGB to the output formatter. A register ring on its own clock loads
 the tables and reads status. The block is closed flat in IHP SG13G2 at 133 MHz
 with 14 SRAMs, as revision A0 with spare cells, respun in metal only as B0,
-B1 and B2. A chip takes revision B2 (integration notes, section 9).
+B1, B2 and B3. A chip takes revision B3 (integration notes, section 9).
 
 ![Placed and routed layout, run r27](runs/routed.png)
+
+Revision B3 lets only `tx_valid` read `tx_ready` on each link's send port
+(change 5), because in A0 to B2 a neighbour's core reset that clears
+`tx_ready` inside the setup and hold window of a `clk_core` edge can split
+the 34 flip-flops that read it and send a word twice, drop one or send one
+that mixes two (design review R31). It is laid out on each B2 variant from
+four spare cells, `b3` on `b2` and `b3_flag` on `b2_flag` (specification,
+section 9.7), and reads **SIGNOFF PASS** in both variants in run r35
+(`runs/r35_b3.rst`, `runs/r35_b3_signoff.txt`,
+`runs/r35_b3_flag_signoff.txt`), 31 checks each with `--record`: setup
++0.0863 ns, hold +0.046 ns, IR drop 0.135%, DRC and LVS clean, no change of
+placement, base layers or clock tree against A0, equivalence against the
+patched RTL, and mutants 28 of 30, 18 of 20 in control logic, with the
+survivors of B2. The link split bench (`make check-link-split`, in
+`make ci`) gives each flip-flop of the link the old or the new `tx_ready`
+or `rx_valid` at the neighbour's reset edge: A0's and B2's links fail 320 of
+816 send trials, B3's passes all 704 on both ports. The receive port is
+unchanged, since a split there lasts one cycle and loses or repeats no
+word. After a stall the buffered words now go out one every two cycles
+rather than back to back, so B3's testbench patch skips one more gap in
+its pace check of the east send; with mutant 20 in, the patched check
+still fails. The first sign-off of both variants failed on that check, and
+the run record gives both runs. Its own checks pass on both variants: 4
+spare gates of 30, no clock buffer changed, base layers identical to A0,
+new gates with at least +0.41 ns of setup and +0.47 ns of hold, clock
+(2.690 ns, skew 0.536 ns), scan, idle power (14.6%), TopMetal2, and the
+wall on the RTL and on the final netlist. The timing models of the send
+ports change by up to 1.03 ns (the `tx_ready` setup falls) and 0.17 ns
+(the `tx_valid` clock-to-output rises), so a chip is re-timed with B3's
+views.
+
+![B3 variant b3: the four spare cells of change 5 (red) and lines to their loads, run r35](runs/routed_b3.png)
 
 Revision B2 reads the core reset through a synchronizer on the ring side
 of the register bridge (change 4), because A0, B0 and B1 can leave a ring
@@ -40,9 +72,10 @@ record, section 4).
 
 ![B2 variant b2: the four spare cells of change 4 (red) and lines to their loads, run r34](runs/routed_b2.png)
 
-Run r34 is a development run on the committed flow, not a release run:
-`make signoff` on a clean checkout, which now runs B2 beside B0 and B1, has
-not been run with B2, so release 1.1 below stays the last release.
+Runs r34 and r35 are development runs on the committed flow, not release
+runs: `make signoff` on a clean checkout, which now runs B2 and B3 beside
+B0 and B1, has not been run with them, so release 1.1 below stays the last
+release.
 
 Release 1.1 is run r33 (`runs/r33_release.rst`): `make signoff
 SIGNOFF_ARGS=--release` in one command on a clean checkout of df8d380, with
@@ -176,7 +209,7 @@ and the run that produced each. Runs are described under `runs/`.
 | `signoff/`   | sign-off configuration and the list of open items               |
 | `doc/`       | specification, interface, integration notes, test plan, review   |
 | `runs/`      | table of runs and a record of each run that decided something    |
-| `eco/`       | revision B0 to B2 patches, cases, variant designs and make files  |
+| `eco/`       | revision B0 to B3 patches, cases, variant designs and make files  |
 | `views/`     | reviewable hand-off views (LEF, Liberty, SDC, pin table)         |
 
 ## Tools
@@ -192,10 +225,11 @@ SIGNOFF PASS signs the block off.
 
 This runs the model checks and the curve generator's unit test, the four-state
 reset simulation, the wall of four tiles on the RTL of A0 with the link fix
-and on the RTL of both B1 and both B2 variants, the B1 testbench's held-send
+and on the RTL of both B1 and both B3 variants, the B1 testbench's held-send
 case on the RTL of A0, b0 and b1, the core reset split bench on the ring
-bridge of B2 and, as its bad input, of A0, the comparison of the B1 and B2
-abstracts and pin tables with A0's, the sign-off's lock, design, bench,
+bridge of B2 and, as its bad input, of A0, the link split bench on the
+exchange link of B3 and, as its bad input, of A0, the comparison of the
+B1, B2 and B3 abstracts and pin tables with A0's, the sign-off's lock, design, bench,
 coverage and
 mutant checks, the flow through placement, the reserved-logic netlist check,
 the scan shift simulation through every chain, a check of the placed database
@@ -246,26 +280,31 @@ the sign-off and the own layout checks, for both variants, and
 a bad input (`test-eco-gates-check`, `test-base-layers-check`,
 `test-spares-b0-check`).
 
-Revisions B1 and B2 are built by `make b1-rtl` and `make b1-synth` (or
-`b2-`), and laid out by `make respin-layout RESPIN_VARIANT=b1` (or
-`b1_flag`, `b2`, `b2_flag`; `make b1-layout` and `make b2-layout` lay out
-the first variant) on the final database of the variant below, with
-`flow/scripts/b1_eco.tcl` or `b2_eco.tcl`, which share the spare queries
-and routing of `spare_eco.tcl`. Each variant is checked by
+Revisions B1 to B3 are built by `make b1-rtl` and `make b1-synth` (or
+`b2-`, `b3-`), and laid out by `make respin-layout RESPIN_VARIANT=b1` (or
+`b1_flag`, `b2`, `b2_flag`, `b3`, `b3_flag`; `make b1-layout`,
+`b2-layout` and `b3-layout` lay out the first variant) on the final
+database of the variant below, with `flow/scripts/b1_eco.tcl`,
+`b2_eco.tcl` or `b3_eco.tcl`, which share the spare queries and routing of
+`spare_eco.tcl`. Each variant is checked by
 `make check-eco-gates-respin` (the spares used since the variant below,
 all of the revision's change, at most 30), `make check-eco-timing` (worst
 setup and hold path through each new gate at the slow corner),
 `make check-base-layers`, `make check-spares-b0`, the wall
-(`make check-wall-b1`, `check-wall-b2`, `check-wall-netlist-b1`,
-`check-wall-netlist-b2` and their `-flag` forms), for B2 the split bench
-(`make check-core-reset-split`), and `signoff run
-signoff/avezzano_tmo_b1.toml` (and `_b1_flag`, `_b2`, `_b2_flag`), each
-with `RESPIN_VARIANT` set. `make signoff-b1` and `make signoff-b2` run all
-of them for both variants of a revision. The layout stage writes
-`b1_routing_changes.txt` or `b2_routing_changes.txt`
+(`make check-wall-b1`, `check-wall-b2`, `check-wall-b3`,
+`check-wall-netlist-b1`, `check-wall-netlist-b2`, `check-wall-netlist-b3`
+and their `-flag` forms), for B2 the bridge split bench
+(`make check-core-reset-split`), for B3 the link split bench
+(`make check-link-split`), both run by `tests/split_run.sh`, and `signoff
+run signoff/avezzano_tmo_b1.toml` (and `_b1_flag`, `_b2`, `_b2_flag`,
+`_b3`, `_b3_flag`), each with `RESPIN_VARIANT` set. `make signoff-b1`,
+`signoff-b2` and `signoff-b3` run all of them for both variants of a
+revision. The layout stage writes `b1_routing_changes.txt`,
+`b2_routing_changes.txt` or `b3_routing_changes.txt`
 (`scripts/routing_changes.py`), which lists the nets below that the
-revision rewired or that the router routed again. `make layout-png-b1` and
-`layout-png-b2` draw `runs/routed_b1.png` and `runs/routed_b2.png`.
+revision rewired or that the router routed again. `make layout-png-b1`,
+`layout-png-b2` and `layout-png-b3` draw `runs/routed_b1.png`,
+`runs/routed_b2.png` and `runs/routed_b3.png`.
 
 The sign-off runs without the kit's extra DRC rules, as a release of a block
 over 10,000 cells does. The idle-power figures of the sign-off (20.5 mW on
@@ -284,21 +323,21 @@ A ring reset less than three ring cycles and one core cycle (about 128 ns)
 after a node takes a request's last flit may drop the access before its
 core starts it, as the Avezzano-TMO Interface, section 5.2, states (R27,
 closed). Open: the walls on the final netlists take about 10,700 to 11,150
-more setup cycles than on the RTL, in A0 as in b1 and b2, for a reason not
+more setup cycles than on the RTL, in A0 as in b1, b2 and b3, for a reason not
 found (R28); the wall
 never stalls the output, never checks what an end tile sends on its outer
 link and never resets the ring during a LUT access that waits for its bank (test plan,
 section 7.4); the B1 held-send case is checked in `make ci` on its west
 failure only, and its east and header checks were seen to fail by hand.
 
-Also open: a tile's core reset clears its link outputs at once while the
-neighbour, on the same clock but its own reset, samples them, which can
-split the neighbour's flip-flops in the same way as R29 (R31, found by
-reasoning, not shown by a test). A core reset of a few core cycles, far
+A0 to B2 keep the send-port split of R31 as released; the link split
+bench builds the east link only and splits at the header and at three
+groups of four data words, not at every word. A core reset of a few core cycles, far
 below the 160 ns that the specification requires, can make the core run a
 pending access a second time in every revision, because the ring side has
-not yet lowered its request (test plan, section 5.5). The split bench
-simulates the ring bridge alone. B2 has not been through a release run.
+not yet lowered its request (test plan, section 5.5). The split benches
+simulate the ring bridge and the link alone. B2 and B3 have not been
+through a release run.
 
 The sign-off limits plan 62,000 cells, twice the specification's estimate of
 31,000. The synthesized netlist holds 49,723 logic cells, and the
