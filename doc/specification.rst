@@ -1100,14 +1100,16 @@ After a word is taken the port is empty for one cycle before the next word
 or the skid's word is loaded. The sender pushes a word every three cycles at
 most, so a neighbour that takes every word at once sees the same cycles as
 in B2. After a stall, the words waiting at the port, in the skid and in the
-fetch register go out one every two cycles rather than back to back. The ECO script (``flow/scripts/b3_eco.tcl``) finds the NOR2B from
+fetch register go out one every two cycles rather than back to back. The
+ECO script (``flow/scripts/b3_eco.tcl``) finds the NOR2B from
 ``tx_valid``'s register and the NAND2 from its D input, and stops with an
 error where the structure differs. The receive port reads ``rx_valid`` in
 one flip-flop while its word register is free, and in the skid's valid flag
 and ``rx_ready`` while the register is full, where a split leaves at most one
 cycle in which ``rx_ready`` is high with the skid full or low with it empty.
 The neighbour's ``tx_valid`` stays low for the whole of its core reset, so
-no word is lost or taken twice, and the receive port is unchanged. The split
+a split decides only whether the word at the port was taken, never takes it
+twice, and the receive port is unchanged. The split
 bench of the Avezzano-TMO Test Plan, section 5.6, shows the fault on A0's
 RTL and on B2's, and its absence on B3's on both ports.
 

@@ -10,12 +10,16 @@ LINK_SPLIT_DUPLICATE = ^FAIL words duplicate data word [0-9]* taken at edge [0-9
 
 .PHONY: check-link-split check-link-split-flag test-link-split-check
 
+# A copy that exists is used as it is, as for the checks of B2
+$(B3_RTL) $(B3_FLAG_RTL):
+	$(MAKE) b3-rtl
+
 # Every link flop split between the old and the new tx_ready or rx_valid
 # at a neighbour's core reset edge
-check-link-split: b3-rtl
+check-link-split: | $(B3_RTL)
 	tests/split_run.sh link --rtl $(B3_RTL) --work $(LINK_SPLIT_DIR)/b3
 
-check-link-split-flag: b3-rtl
+check-link-split-flag: | $(B3_FLAG_RTL)
 	tests/split_run.sh link --rtl $(B3_FLAG_RTL) --work $(LINK_SPLIT_DIR)/b3_flag
 
 # The A0 link loads tx_data and the send skid from tx_ready, and must fail

@@ -240,9 +240,9 @@ model's arithmetic is also run once on a bad input that it must fail (the
 test plan, section 5.4, lists them), as is the exit rule of `make signoff`
 (`test-signoff-verdict-check`). The bad inputs of the checks that only
 `make signoff` runs are run there. `.ci/run` installs what it needs and
-calls it. A clean run took 23.6 minutes (commit ab06afa, empty HOME,
+calls it. A clean run took 25.7 minutes (commit 3a016ec, empty HOME,
 alone on the machine), against about 17 before the B2 walls and the split
-bench joined it.
+benches joined it.
 
 Further checks of the project: `python3 model/check_model.py` (model arithmetic),
 `python3 model/gen_cases.py --check` (cases match the generator),
