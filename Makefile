@@ -24,7 +24,7 @@ OPENROAD = openroad -no_init -exit
         check-placed check-floorplan test-floorplan-check check-spares \
         test-spares-check power-sources \
         layout-png check-clock test-clock-check check-topmetal2 \
-        test-topmetal2-check clean
+        test-topmetal2-check check-antenna-gds test-antenna-gds-check clean
 
 all: finish
 
@@ -216,6 +216,26 @@ test-topmetal2-check:
 	grep -q "^FAIL  TM2.bR" $(WORK_HOME)/topmetal2_case.log
 	@echo "cases: 1 passed, 0 failed"
 
+# The kit's antenna deck, made stricter at run time: a diode or driver
+# counts only from the metal that joins it, and the SRAMs' own metal and
+# gates count, which check_antennas does not see
+ANTENNA_GDS     ?= $(ECO_RESULTS)/6_final.gds
+ANTENNA_DIR     ?= $(WORK_HOME)/antenna
+ANTENNA_THREADS ?= 4
+
+check-antenna-gds:
+	$(PYTHON_EXE) scripts/check_antenna_gds.py $(ANTENNA_GDS) avezzano_tmo $(ANTENNA_DIR) $(ANTENNA_THREADS)
+
+# A gate joined to a long Metal3 wire must fail, and its copy with a
+# diode joined on Metal1 must not
+test-antenna-gds-check:
+	mkdir -p $(WORK_HOME)
+	$(PYTHON_EXE) tests/cases/antenna/make_case.py $(WORK_HOME)/antenna_case.gds
+	! $(PYTHON_EXE) scripts/check_antenna_gds.py $(WORK_HOME)/antenna_case.gds antenna_case \
+	  $(WORK_HOME)/antenna_case 2 > $(WORK_HOME)/antenna_case.log
+	grep -q "^FAIL  Ant.b_Metal3: 1 marker," $(WORK_HOME)/antenna_case.log
+	@echo "cases: 1 passed, 0 failed"
+
 # ----------------------------------------------------------------
 # Own simulations
 # ----------------------------------------------------------------
@@ -371,6 +391,7 @@ ci:
 	$(MAKE) check-link-split
 	$(MAKE) test-link-split-check
 	$(MAKE) test-signoff-verdict-check
+	$(MAKE) test-antenna-gds-check
 	$(MAKE) function
 	$(MAKE) place
 	$(MAKE) check-reserved
@@ -399,7 +420,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS  ?=
 OWN_CHECKS    = check-model check-fourstate check-fourstate-synth check-reserved \
                 check-scan check-placed check-spares check-clock check-idle-power \
-                check-topmetal2 check-wall check-wall-netlist
+                check-topmetal2 check-antenna-gds check-wall check-wall-netlist
 
 # The hand-off views are built ahead of the sign-off, which compares
 # the committed ones with them, so they extract the database themselves.
@@ -454,7 +475,7 @@ signoff-a0:
 	  rm -f $(FAILED_ITEMS)/$$check.txt; \
 	  $(MAKE) $$check PLACED=$(FINAL) CLOCK_ODB=$(FINAL) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	    SPARES_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	    POWER_ODB=$(FINAL) TOPMETAL2_GDS=$(ECO_RESULTS)/6_final.gds || \
+	    POWER_ODB=$(FINAL) TOPMETAL2_GDS=$(ECO_RESULTS)/6_final.gds ANTENNA_GDS=$(ECO_RESULTS)/6_final.gds || \
 	    { echo "FAIL  $$check"; echo a0 $$check $$(cat $(FAILED_ITEMS)/$$check.txt 2> /dev/null) >> $(SIGNOFF_FAILURES); \
 	      status=1; }; \
 	done; \

@@ -38,7 +38,7 @@ b0-layout:
 B0_VARIANTS     ?= b0 b0_flag
 B0_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 B0_OWN_CHECKS    = check-eco-gates check-base-layers check-spares-b0 check-clock \
-                   check-placed check-scan check-idle-power check-topmetal2
+                   check-placed check-scan check-idle-power check-topmetal2 check-antenna-gds
 
 .PHONY: signoff-b0 signoff-b0-variant
 
@@ -73,6 +73,7 @@ signoff-b0-variant:
 	    CLOCK_SPEF=$(B0_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	    SCAN_DIR=build/scan_$(B0_VARIANT) POWER_ODB=$(B0_ODB_OUT) POWER_DIR=build/power_$(B0_VARIANT) \
 	    POWER_PARASITICS=$(B0_SIGNOFF_OUT)/parasitics TOPMETAL2_GDS=$(B0_ODB_OUT:.odb=.gds) \
+	    ANTENNA_GDS=$(B0_ODB_OUT:.odb=.gds) ANTENNA_DIR=build/antenna_$(B0_VARIANT) \
 	    || { echo "FAIL  $$check $(B0_VARIANT)"; echo "$(B0_VARIANT) $$check" >> $(SIGNOFF_FAILURES); status=1; }; \
 	done; \
 	exit $$status

@@ -58,7 +58,7 @@ b3-layout:
 RESPIN_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 RESPIN_OWN_CHECKS    = check-eco-gates-respin test-eco-gates-respin-check check-eco-timing test-eco-timing-check \
                        check-base-layers check-spares-b0 check-clock check-placed check-scan \
-                       check-idle-power check-topmetal2
+                       check-idle-power check-topmetal2 check-antenna-gds
 RESPIN_CHECKS_b1      = check-wall-b1 check-wall-netlist-b1
 RESPIN_CHECKS_b1_flag = check-wall-b1-flag check-wall-netlist-b1-flag
 RESPIN_CHECKS_b2      = check-core-reset-split check-wall-b2 check-wall-netlist-b2
@@ -122,6 +122,7 @@ signoff-respin-variant:
 	    PLACED=$(RESPIN_ODB_OUT) CLOCK_ODB=$(RESPIN_ODB_OUT) CLOCK_SPEF=$(RESPIN_SPEF) \
 	    SCAN_DIR=build/scan_$(RESPIN_VARIANT) POWER_ODB=$(RESPIN_ODB_OUT) POWER_DIR=build/power_$(RESPIN_VARIANT) \
 	    POWER_PARASITICS=$(RESPIN_SIGNOFF_OUT)/parasitics TOPMETAL2_GDS=$(RESPIN_ODB_OUT:.odb=.gds) \
+	    ANTENNA_GDS=$(RESPIN_ODB_OUT:.odb=.gds) ANTENNA_DIR=build/antenna_$(RESPIN_VARIANT) \
 	    || { echo "FAIL  $$check $(RESPIN_VARIANT)"; \
 	         echo $(RESPIN_VARIANT) $$check $$(cat $(FAILED_ITEMS)/$$check.txt 2> /dev/null) >> $(SIGNOFF_FAILURES); \
 	         status=1; }; \
