@@ -402,6 +402,77 @@ foreach inst [lsort -unique -command {apply {{a b} {string compare [$a getName] 
   incr slew_fixed
 }
 puts "Slew: $slew_fixed drivers moved up a drive strength, $slew_open left"
+
+# ----------------------------------------------------------------
+# Antenna diodes
+# ----------------------------------------------------------------
+
+# The metal inside an SRAM counts toward the antenna ratio of its input
+# gates, and check_antennas does not see it. A driver that joins the net
+# only above the pin's layer leaves that metal and the lower wires to the
+# gate alone, so every SRAM signal input, and every gate that an SRAM
+# output drives, gets a diode beside it. Both passes look again, because
+# their buffers beside SRAM pins move a pin to a new net. Clock pins are
+# left out, since their nets reach the pin as a via stack from Metal4.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_width  [$diode_master getWidth]
+set diode_height [$diode_master getHeight]
+set halo         [ord::microns_to_dbu $::env(MACRO_HALO)]
+
+proc diode_near {iterm reach} {
+  lassign [$iterm getAvgXY] found x y
+  foreach other [[$iterm getNet] getITerms] {
+    set inst [$other getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    lassign [$inst getLocation] diode_x diode_y
+    if {abs($diode_x - $x) + abs($diode_y - $y) <= $reach} { return 1 }
+  }
+  return 0
+}
+
+proc add_diode {iterm x y kind} {
+  global block diode_master diode_width diode_height eco_pass diodes
+  set inst [odb::dbInst_create $block $diode_master eco${eco_pass}_diode_${kind}_[dict get $diodes $kind]]
+  $inst setLocation [expr {$x - $diode_width / 2}] [expr {$y - $diode_height / 2}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect [$iterm getNet]
+  dict incr diodes $kind
+}
+
+set diodes [dict create input 0 gate 0]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      if {[diode_near $iterm [expr {$halo + [ord::microns_to_dbu 30]}]]} continue
+      # Beside the pin, just outside the halo of the macro edge that holds it
+      lassign [$iterm getAvgXY] found x y
+      set outside [expr {$halo + $diode_height}]
+      set edges [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+                      [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+      switch [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]] {
+        0 { set x [expr {[$box xMin] - $outside}] }
+        1 { set x [expr {[$box xMax] + $outside}] }
+        2 { set y [expr {[$box yMin] - $outside}] }
+        3 { set y [expr {[$box yMax] + $outside}] }
+      }
+      add_diode $iterm $x $y input
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        if {[[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+        if {[diode_near $load [ord::microns_to_dbu 20]]} continue
+        lassign [$load getAvgXY] found x y
+        add_diode $load $x $y gate
+      }
+    }
+  }
+}
+puts "Antenna diodes added: [dict get $diodes input] beside SRAM inputs, [dict get $diodes gate] beside gates driven by SRAM outputs"
+
 detailed_placement
 check_placement -verbose
 
