@@ -63,7 +63,7 @@ signoff-b0-variant:
 	status=0; \
 	$(MAKE) b0-layout || { echo "FAIL  b0-layout $(B0_VARIANT)"; echo "$(B0_VARIANT) b0-layout" >> $(SIGNOFF_FAILURES); exit 1; }; \
 	$(MAKE) handoff HANDOFF_VARIANT=$(B0_VARIANT) HANDOFF_ODB=$(B0_ODB_OUT) HANDOFF_SPEF_DIR= \
-	  HANDOFF_ECO=flow/scripts/b0_eco.tcl || { echo "$(B0_VARIANT) handoff" >> $(SIGNOFF_FAILURES); status=1; }; \
+	  HANDOFF_ECO=flow/scripts/b0_eco.tcl HANDOFF_ECO_LIBS=flow/scripts/guide_lift.tcl || { echo "$(B0_VARIANT) handoff" >> $(SIGNOFF_FAILURES); status=1; }; \
 	signoff run signoff/avezzano_tmo_$(B0_VARIANT).toml -j $(SIGNOFF_CORES) --out $(B0_SIGNOFF_OUT) \
 	  $(B0_SIGNOFF_ARGS) || { echo "$(B0_VARIANT) signoff" >> $(SIGNOFF_FAILURES); status=1; }; \
 	for check in $(B0_OWN_CHECKS); do \

@@ -110,7 +110,7 @@ signoff-respin-variant:
 	$(call respin_wait,$(RESPIN_BASE_GDS)); \
 	$(MAKE) respin-layout || { echo "FAIL  $(RESPIN_REVISION)-layout $(RESPIN_VARIANT)"; echo "$(RESPIN_VARIANT) $(RESPIN_REVISION)-layout" >> $(SIGNOFF_FAILURES); exit 1; }; \
 	$(MAKE) handoff HANDOFF_VARIANT=$(RESPIN_VARIANT) HANDOFF_ODB=$(RESPIN_ODB_OUT) HANDOFF_SPEF_DIR= \
-	  HANDOFF_ECO=$(RESPIN_SCRIPT) HANDOFF_ECO_LIBS=flow/scripts/spare_eco.tcl || \
+	  HANDOFF_ECO=$(RESPIN_SCRIPT) HANDOFF_ECO_LIBS="flow/scripts/spare_eco.tcl flow/scripts/guide_lift.tcl" || \
 	  { echo "$(RESPIN_VARIANT) handoff" >> $(SIGNOFF_FAILURES); status=1; }; \
 	$(call respin_wait,$(RESPIN_BASE_REPORT)); \
 	signoff run signoff/avezzano_tmo_$(RESPIN_VARIANT).toml -j $(SIGNOFF_CORES) --out $(RESPIN_SIGNOFF_OUT) \

@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+source [file join [file dirname [info script]] guide_lift.tcl]
 
 set block [ord::get_db_block]
 
@@ -770,8 +771,8 @@ set violations [route]
 lassign [antenna_nets] antennas names
 
 # A diode would be an added cell, so antennas are mended only by
-# jumpers to an upper layer, and then by routing the failing nets
-# again around the finished wiring.
+# jumpers to an upper layer, then by routing the failing nets again
+# around the finished wiring, and last on Metal4 and Metal5.
 if {$antennas > 0} {
   puts "B0 antennas after routing: $antennas ([join $names {, }]), inserting jumpers"
   repair_antennas -jumper_only
@@ -780,6 +781,15 @@ if {$antennas > 0} {
 }
 if {$antennas > 0} {
   puts "B0 antennas after jumpers: $antennas ([join $names {, }]), routing them again"
+  destroy_wires [lmap name $names {$block findNet $name}]
+  set violations [route]
+  lassign [antenna_nets] antennas names
+}
+if {$antennas > 0} {
+  puts "B0 antennas after routing again: $antennas ([join $names {, }]), lifting their guides to Metal4 and Metal5"
+  foreach name $names {
+    lift_guides [$block findNet $name]
+  }
   destroy_wires [lmap name $names {$block findNet $name}]
   set violations [route]
   lassign [antenna_nets] antennas names

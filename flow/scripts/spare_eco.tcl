@@ -5,6 +5,8 @@
 # The revision's script sets ::eco_label and ::eco_change, loads the
 # design and sets ::block before it sources this file.
 
+source [file join [file dirname [info script]] guide_lift.tcl]
+
 # ----------------------------------------------------------------
 # Netlist queries
 # ----------------------------------------------------------------
@@ -219,7 +221,8 @@ proc route_touched {} {
   lassign [antenna_nets] antennas names
 
   # A diode would be an added cell, so antennas are mended only by
-  # jumpers and then by routing the failing nets again.
+  # jumpers, then by routing the failing nets again, and last on Metal4
+  # and Metal5.
   if {$antennas > 0} {
     puts "$::eco_label antennas after routing: $antennas ([join $names {, }]), inserting jumpers"
     repair_antennas -jumper_only
@@ -228,6 +231,15 @@ proc route_touched {} {
   }
   if {$antennas > 0} {
     puts "$::eco_label antennas after jumpers: $antennas ([join $names {, }]), routing them again"
+    destroy_wires [lmap name $names {[ord::get_db_block] findNet $name}]
+    set violations [route]
+    lassign [antenna_nets] antennas names
+  }
+  if {$antennas > 0} {
+    puts "$::eco_label antennas after routing again: $antennas ([join $names {, }]), lifting their guides to Metal4 and Metal5"
+    foreach name $names {
+      lift_guides [[ord::get_db_block] findNet $name]
+    }
     destroy_wires [lmap name $names {[ord::get_db_block] findNet $name}]
     set violations [route]
     lassign [antenna_nets] antennas names
