@@ -217,6 +217,8 @@ def run_check(layout, topcell, workdir, threads):
 
 
 def main(layout, topcell, workdir, threads):
+    # KLayout writes a relative report path beside the layout, not here
+    workdir = os.path.abspath(workdir)
     os.makedirs(workdir, exist_ok=True)
     detail, report_data = run_check(layout, topcell, workdir, threads)
     checks = [result(report_data is not None, "antenna run", detail)]
