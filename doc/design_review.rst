@@ -314,11 +314,36 @@ showed failing on A0's RTL.
 |      | trials failing on A0's RTL.    |          |                                |                                      |
 +------+--------------------------------+----------+--------------------------------+--------------------------------------+
 
-6 Open Items
+6 Findings of the GDS Antenna Check
+===================================
+
+The kit's antenna deck, run on the GDS with a diode or driver counted only
+from the metal that joins it, found the case below in the layouts of A0 to
+B3. The sign-off's antenna check, ``check_antennas`` on the routed
+database, does not see the metal and gates inside the macros, and the
+kit's deck as installed counts a driver that only a higher metal joins.
+
++------+--------------------------------+----------+--------------------------------+--------------------------------------+
+| ID   | Failing case                   | Severity | Fix                            | Covered by                           |
++======+================================+==========+================================+======================================+
+| R32  | An SRAM input gate is joined   | Serious  | The ECO stage of A0 places a   | ``make check-antenna-gds`` on every  |
+|      | to its Metal2 pin, its own     |          | diode beside every SRAM signal | variant's GDS in ``make signoff``,   |
+|      | Metal2 inside the macro (a     |          | input and beside every gate    | and its bad input in ``make ci``.    |
+|      | ratio of 70) and the routed    |          | that an SRAM output drives     | Run r36.                             |
+|      | wire, while the wire's driver  |          | (specification, section 10.6), |                                      |
+|      | may join only on a higher      |          | and every revision is laid out |                                      |
+|      | layer. Before the ECO stage,   |          | again on that A0. A metal-only |                                      |
+|      | the routed A0 of run r36 holds |          | ECO routes an antenna that     |                                      |
+|      | six such inputs of four SRAMs  |          | jumpers leave on Metal4 and    |                                      |
+|      | at 200.0 to 210.5 against 200. |          | Metal5.                        |                                      |
++------+--------------------------------+----------+--------------------------------+--------------------------------------+
+
+7 Open Items
 ============
 
 R28 is open, and R27 is closed by the window given in the Avezzano-TMO
-Interface, section 5.2. R31 is closed in revision B3, while A0 to B2 keep it
+Interface, section 5.2. R32 is closed in the layouts of every revision
+from run r36 on. R31 is closed in revision B3, while A0 to B2 keep it
 as released. R29 is closed in revision B2, while A0, B0 and B1 keep it as
 released. R24 is closed in revision B1, while A0
 and both variants of B0 keep the fault as released. Every other finding is covered

@@ -47,9 +47,11 @@ inputs, so that the chip's driver is timed once, and they carry no OCV
 derate. The SRAM views of the fast corner are at -55 C, the nearest that the
 kit provides.
 
-The committed views are those of the final database of run r27, whose
-sign-off rebuilt them and found them equal, as did those of the release runs
-r28, r30 and r31, whose final databases are the same byte for byte.
+The committed views are those of the final database of run r36, the first
+with a diode beside every SRAM input, whose sign-off rebuilt them and found
+them equal. Their tables differ from those of release 1.1 by up to 0.32 ns
+at the slow corner, in the clock-to-output of ``vout_tdata[27]``, so a chip
+timed with the earlier views is timed again.
 
 2 Pin Order
 ===========
@@ -110,10 +112,9 @@ vias at the crossings. The block's static drop is computed with the grid fed
 at those crossings, for chip straps of VDD and VSS every 150 um, VDD centred
 37.5 um above the die's south edge and VSS 75 um above each VDD strap: all
 300 VDD and 279 VSS crossings, which ``make power-sources`` lists from the
-floorplan. Run r27 read 1.63 mV (0.136%) on VDD and 1.44 mV (0.120%) on
-VSS, against a limit of 3% on each rail; run r26, with an older list that
-lacked the easternmost strap of each net, read 1.62 mV and 1.44 mV, since
-the worst points lie in the west. The chip's own drop adds to the block's,
+floorplan. Run r36 read 1.63 mV (0.136%) on VDD and 1.45 mV (0.121%) on
+VSS, against a limit of 3% on each rail, with the worst points in the
+west. The chip's own drop adds to the block's,
 and the chip's budget must leave room for it.
 
 The block draws no TopMetal2 shape, and its abstract has no obstruction on
@@ -130,24 +131,24 @@ and a skew of at most 0.6 ns at the slow corner, to match the output
 formatter and the exchange partners. The timing models give the insertion
 delay from each clock port to the block's earliest and latest sinks, for a
 rising edge with no transition at the port and without OCV. The figures of
-the committed models (run r27) are listed below, with the mean arrival at
+the committed models (run r36) are listed below, with the mean arrival at
 the registers, from which the port budgets count.
 
 ============  ======  =================  ===============  ===============
 Clock         Corner  Earliest sink      Latest sink      Mean register
                       (ns)               (ns)             arrival (ns)
 ============  ======  =================  ===============  ===============
-``clk_core``  Slow    1.832              2.329            1.981
-``clk_core``  Fast    0.789              1.085            0.883
+``clk_core``  Slow    1.841              2.355            1.984
+``clk_core``  Fast    0.810              1.099            0.884
 ``clk_ring``  Slow    0.967              1.076            1.048
 ``clk_ring``  Fast    0.443              0.491            0.477
 ============  ======  =================  ===============  ===============
 
 With the ``sg13g2_buf_4`` driver of the constraints at the port and 5% OCV,
-the sign-off of run r27 reads a mean ``clk_core`` arrival of 2.206 ns at the
-slow corner and 0.963 ns at the fast corner. The block's own clock check
-reads an insertion delay of 2.691 ns and a skew of 0.532 ns on ``clk_core``
-at the slow corner, with maximum wire parasitics (run r27). The chip balances
+the sign-off of run r36 reads a mean ``clk_core`` arrival of 2.208 ns at the
+slow corner and 0.964 ns at the fast corner. The block's own clock check
+reads an insertion delay of 2.708 ns and a skew of 0.540 ns on ``clk_core``
+at the slow corner, with maximum wire parasitics (run r36). The chip balances
 ``clk_core`` at the pins of all tiles and at the output formatter against the
 models' figures. ``clk_ring`` is asynchronous to ``clk_core`` and needs no
 balancing against it.
@@ -330,44 +331,34 @@ must reset the ring after any core reset that may have met an access. A0
 and both B0 variants also carry the link fault of section 7. A chip built with one of them must hold no tile in core
 reset across a build of its neighbours, or must read LINK_WEST and LINK_EAST
 knowing that they can lag by one set. B1 changes the routing of a few B0
-nets. Of the B0 nets that it does not rewire, the detailed router routes one
-again beside the new wires and 41 others, mainly of the clock tree, that it
-also routes again when the B0 database is routed with no change at all
-(trial run r32). B2 rewires four B1 nets, among them the bridge's ring
-reset, and the router routes 36 others again with their connections
-unchanged, 3 of them beside the new wires (run r34). B3 rewires 13 B2
-nets, and the router routes 45 others again (44 in b3_flag), 6 (5) of them
-beside the new wires (run r35). The clock buffers and their placement are
-those of A0.
+nets. It rewires 9 of them, and the detailed router routes 41 others again,
+mainly of the clock tree, none of them beside the new wires. B2 rewires four
+B1 nets, among them the bridge's ring reset, and the router routes 37 others
+again with their connections unchanged, 3 of them beside the new wires. B3
+rewires 13 B2 nets, and the router routes 35 others again, 3 of them beside
+the new wires. These counts are those of run r36 and hold for both variants
+of each revision. The clock buffers and their placement are those of A0.
 
 The pin table and the abstract of every B0 to B3 variant equal A0's. The clock tree
 is A0's: the sign-off's frozen check compares it with A0's database, and the
-block's clock check reads the same insertion delay (2.691 ns) and skew
-(0.533 ns) on ``clk_core`` at the slow corner in B0 (runs r29 and r30), and
-2.689 ns and 0.532 ns in both B1 variants (run r32), and 2.690 ns and
-0.532 ns in b2 and 2.689 ns and 0.532 ns in b2_flag (run r34), and
-2.690 ns and 0.536 ns in both B3 variants (run r35), where some clock nets
-are routed again. The timing models
-differ from A0's by at most 18 ps at the slow corner and 5 ps at the fast
-corner, from the changed routing's parasitics, so a chip timed with A0's
-models is re-timed with those of the variant that it takes. Compared value
-by value over every table of the committed models, delays and transitions
-together, B2's differ from A0's by at most 19.6 ps (b2) and 16.8 ps
-(b2_flag) at the slow corner and 7.7 ps at the fast corner (run r34). B3's
-differ most on the send ports, where the setup constraint of
-``xw_tx_ready`` and ``xe_tx_ready`` falls by up to 1.03 ns at the slow
-corner, their hold constraint moves by up to 0.11 ns and the
-clock-to-output of ``xw_tx_valid`` and ``xe_tx_valid`` rises by up to
-0.17 ns, and elsewhere by at most 55.7 ps at the slow corner and 18.3 ps at
-the fast corner (run r35).
+block's clock check reads the same insertion delay (2.708 ns) and skew
+(0.540 ns) on ``clk_core`` at the slow corner in A0 and in every variant
+of run r36. The timing models differ from A0's through the
+parasitics of the changed routing, so a chip timed with A0's models is
+re-timed with those of the variant that it takes. B3's differ from B2's
+most on the send ports, where the setup constraint of ``xw_tx_ready`` and
+``xe_tx_ready`` falls by up to 1.04 ns at the slow corner, their hold
+constraint moves by up to 0.22 ns and the clock-to-output of
+``xw_tx_valid`` and ``xe_tx_valid`` rises by up to 0.27 ns, against at
+most 53 ps in every other table (run r36).
 
 10 Fill and Density
 ===================
 
 The block carries no metal, Activ or GatPoly fill, because the flow's fill
 step is left off. Its rows are closed with filler cells
-(``sg13g2_fill_1`` and ``sg13g2_fill_2``, 19,065 and 292,487 of them in the
-final database of run r30), which the ECO stage places after its last
+(``sg13g2_fill_1`` and ``sg13g2_fill_2``, 19,120 and 287,048 of them in A0's
+final database of run r36), which the ECO stage places after its last
 routing pass. The block holds no decap cell, because decap cells placed
 after routing broke the spacing to the routed wires. Its supply decoupling
 is therefore only that of the cells, the SRAMs and the grid. The static IR
@@ -375,8 +366,10 @@ drop (section 3) is the only supply figure, and no dynamic drop has been
 analysed.
 
 The sign-off's DRC leaves the density rules out and says so in its notes.
-The kit's density deck, run on its own on the A0 GDS of run r30, reads the
-global densities over the die (3.361 mm2) that are listed below.
+The kit's density deck, run on its own on the A0 GDS of run r30, before the
+SRAM diodes, reads the global densities over the die (3.361 mm2) that are
+listed below. It has not been run on the GDS of run r36, which holds 3,835
+antenna diodes (0.02 mm2), most of them beside the SRAMs.
 
 =============  =======  ==============  ==================
 Layer          Density  Kit limit       Result
@@ -401,8 +394,8 @@ area to the kit's minimum densities on every layer above, with the kit's
 fill generator on the merged GDS. The abstract obstructs Metal1 to
 TopMetal1 over the whole block, so a fill step that sees only the abstract
 leaves the block empty. Fill adds coupling capacitance that the block's
-extractions do not hold, and the block keeps only +0.090 ns of setup slack
-(run r30). The chip must therefore keep the fill at the kit's spacing from
+extractions do not hold, and the block keeps only +0.050 ns of setup slack
+(run r36). The chip must therefore keep the fill at the kit's spacing from
 signal wires and time the block again on an extraction that includes its
 fill. Revision B0 changes metal layers only, so the Activ and GatPoly fill
 of A0 stands, and the metal fill is generated again around B0's routing.

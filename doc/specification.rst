@@ -897,8 +897,12 @@ gate is an AND2 of it and ``late_clear_read``. A set can complete late in
 the cycle, and so can
 the frame start, so both reach the flag through one long wire each within
 the cycle. Routing must end with no violation and no antenna. A diode would
-be an added cell, so an antenna is mended only with jumpers, and then by
-routing the failing nets again.
+be an added cell, so an antenna is mended only with jumpers, then by
+routing the failing nets again, and last by moving their route guides from
+Metal2 and Metal3 to Metal4 and Metal5 with a via stack at each pin. The
+far gate then sees only its stack below Metal4, and the driver joins the
+wire on Metal4. A long relay wire whose driver reached it through a short
+Metal4 bridge beside its pin needs this last step.
 
 The B0 testbench sends each neighbour set for frame f only after the hold-off
 that follows frame f - 1, as a neighbour does whose build ends with the tile's
@@ -1272,6 +1276,22 @@ products of the curve build and the restoring divider that normalizes each
 zone. ``HIST_BINS`` is already at its smallest legal value, and the first
 synthesis grew by only 262 cells from 8 to 16 bins (run r01).
 
+10.6 Antenna diodes
+-------------------
+
+The gate of an SRAM input sees the metal of its pin inside the macro as well
+as the routed wire, and the driver protects it only from the layer on which
+the route joins the driver. The ECO stage therefore places a diode
+(``sg13g2_antennanp``) beside every signal input of each SRAM, just outside
+the halo of the macro edge that holds the pin, and beside every gate that an
+SRAM output drives. Clock pins have none, because their nets reach the pin
+as a via stack from Metal4. Each ECO pass adds a diode where a buffer has
+moved a pin to a new net, or where legalization has left the first diode
+more than 50 um from its SRAM pin. In run r36 A0 carries 2,863 diodes at SRAM
+inputs and 692 at gates driven by SRAM outputs. Every revision's GDS is
+checked with the kit's antenna rules, a diode or driver counted only from
+the metal that joins it (``make check-antenna-gds``).
+
 11 Power Grid
 =============
 
@@ -1305,6 +1325,7 @@ Clock insertion delay            At most 3.0 ns
 Clock skew                       At most 0.6 ns
 Idle standard-cell power         At most 15% of full load
 Static IR drop                   At most 3% per rail
+Antenna ratio                    At most 200 on the GDS, with the SRAMs' own metal and gates
 Spare cells                      At least 2% of instances, five kinds, 150 um to every flip-flop
 B0 changes                       At most 30 gates each, layers through Cont identical to A0
 ===============================  ================================================================

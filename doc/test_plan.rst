@@ -531,16 +531,24 @@ The own checks of A0 are listed below.
 |                           |                                  | than 5 um along a parallel run of more than 50 um, |              |
 |                           |                                  | where one is wider than 5 um.                      |              |
 +---------------------------+----------------------------------+----------------------------------------------------+--------------+
+| ``check-antenna-gds``     | ``scripts/check_antenna_gds.py`` | No marker of the kit's antenna rules (Ant.a to     | signoff      |
+|                           | on the final GDS, with the kit's | Ant.i, a cumulative metal ratio of at most 200) on |              |
+|                           | antenna deck changed at run time | the GDS with the SRAMs' own metal and gates, where |              |
+|                           | so that a diode or driver counts | a diode or driver protects a gate only from the    |              |
+|                           | only from the metal that joins   | layer on which the wires join it. A deck that      |              |
+|                           | it                               | stops early, an edit that does not apply or an     |              |
+|                           |                                  | item of the report that is not read fails.         |              |
++---------------------------+----------------------------------+----------------------------------------------------+--------------+
 
 5.2 Checks of revision B0
 -------------------------
 
 Revision B0 is checked in ``make signoff`` for each variant on its final
 database, against A0's final database. Each variant also runs ``check-clock``,
-``check-placed``, ``check-scan``, ``check-idle-power`` and ``check-topmetal2``
-on its own database with its own extraction, and its sign-off runs the patched
-testbench, whose runs are given in the specification, section 9.4. The checks
-made for B0 alone are listed below.
+``check-placed``, ``check-scan``, ``check-idle-power``, ``check-topmetal2``
+and ``check-antenna-gds`` on its own database with its own extraction, and
+its sign-off runs the patched testbench, whose runs are given in the
+specification, section 9.4. The checks made for B0 alone are listed below.
 
 +---------------------------+----------------------------------+----------------------------------------------------+--------------+
 | Target                    | Runs                             | Checks and limit                                   | Where        |
@@ -577,7 +585,8 @@ final database. Against A0 each runs the sign-off's frozen check,
 ``check-base-layers`` and ``check-spares-b0`` as B0 does, and against the
 variant that it is laid out on it runs the checks below (``RESPIN_VARIANT``
 names the variant). It also runs ``check-clock``, ``check-placed``,
-``check-scan``, ``check-idle-power``, ``check-topmetal2`` and the wall
+``check-scan``, ``check-idle-power``, ``check-topmetal2``,
+``check-antenna-gds`` and the wall
 (section 7) on its own database and extraction. The bad inputs of its two
 own checks run in ``make signoff`` beside them.
 
@@ -689,6 +698,11 @@ shares its script and bad input with ``check-fourstate``.
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
 | ``test-topmetal2-check``   | A layout of two TopMetal2 lines 10 um  | ``FAIL  TM2.bR``                             | signoff  |
 |                            | wide and 200 um long, 3 um apart       |                                              |          |
++----------------------------+----------------------------------------+----------------------------------------------+----------+
+| ``test-antenna-gds-check`` | A layout of two transistors whose      | ``FAIL  Ant.b_Metal3: 1 marker,``            | ci       |
+|                            | gates climb to a Metal3 wire of        |                                              |          |
+|                            | 250 um2 (ratio 500), one of them with  |                                              |          |
+|                            | a diode joined on Metal1               |                                              |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
 | ``test-base-layers-check`` | A0 against itself                      | ``PASS  base layers:``                       | signoff  |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
