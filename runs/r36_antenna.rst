@@ -139,7 +139,7 @@ The own checks of each variant are those that ``make signoff`` runs for it
 database. Their results are given below.
 
 =========  ======  ======  ==================================================
-Variant    Run     Passed  Failed or not finished
+Variant    Checks  Passed  Failed or not finished
 =========  ======  ======  ==================================================
 A0         19      17      ``check-wall``, ``check-wall-netlist``
 b0         9       9       none
@@ -149,14 +149,14 @@ b1_flag    14      14      none
 b2         15      14      1 still running
 b2_flag    15      14      1 still running
 b3         15      14      1 still running
-b3_flag    15      11      4 still running
+b3_flag    15      14      1 still running
 =========  ======  ======  ==================================================
 
 A0's wall runs fail on the items ring, links and abandon, the six listed
 rows of R24 (15 of 2,293 ring, 12 of 51 link and 3 of 3 abandon
 comparisons on the RTL and on the netlist, which ran 2,748 s). The GDS
-antenna check passes on every GDS that it has finished, 32 of 32 rules
-with no marker.
+antenna check passes on all nine GDS, 32 of 32 rules with no marker,
+in 930 to 1,528 s on four threads each.
 
 The first runs of ``check-antenna-gds`` on b0, b0_flag, b1 and b1_flag
 failed after the whole deck had run::
