@@ -146,17 +146,18 @@ b0         9       9       none
 b0_flag    9       9       none
 b1         14      14      none
 b1_flag    14      14      none
-b2         15      14      1 still running
-b2_flag    15      14      1 still running
-b3         15      14      1 still running
-b3_flag    15      14      1 still running
+b2         15      15      none
+b2_flag    15      15      none
+b3         15      15      none
+b3_flag    15      15      none
 =========  ======  ======  ==================================================
 
 A0's wall runs fail on the items ring, links and abandon, the six listed
 rows of R24 (15 of 2,293 ring, 12 of 51 link and 3 of 3 abandon
 comparisons on the RTL and on the netlist, which ran 2,748 s). The GDS
 antenna check passes on all nine GDS, 32 of 32 rules with no marker,
-in 930 to 1,528 s on four threads each.
+in 930 to 1,528 s on four threads each. The walls on the final netlists of
+B1 to B3 pass all eight items in every variant, in 2,032 to 2,759 s each.
 
 The first runs of ``check-antenna-gds`` on b0, b0_flag, b1 and b1_flag
 failed after the whole deck had run::
@@ -172,9 +173,7 @@ project, beside the layout. The check now makes its folder absolute
 
 No release run has built these layouts: each step of ``make signoff`` ran
 by hand, and ``make signoff``'s verdict script was not run over them. The
-kit's density deck was not run on the new GDS. The netlist wall takes about
-45 minutes a variant, and the checks listed above as still running had not
-ended when this record was written.
+kit's density deck was not run on the new GDS.
 
 ``.ci/run`` passed on a clean clone of commit f72fef7 with an empty HOME
 in 2,050 s, with the sign-offs of this run beside it.

@@ -43,10 +43,10 @@ database.
 | b0_flag | SIGNOFF PASS, 31 checks | +0.051 | +0.039 | 0.136% | 28 of 30, 19 of 20 | pass | pass |
 | b1 | SIGNOFF PASS, 31 checks | +0.051 | +0.039 | 0.136% | 28 of 30, 19 of 20 | pass | pass |
 | b1_flag | SIGNOFF PASS, 31 checks | +0.051 | +0.039 | 0.136% | 28 of 30, 19 of 20 | pass | pass |
-| b2 | SIGNOFF PASS, 31 checks | +0.051 | +0.039 | 0.136% | 28 of 30, 18 of 20 | pass | 14 of 15 pass, the rest running |
-| b2_flag | SIGNOFF PASS, 31 checks | +0.051 | +0.039 | 0.136% | 29 of 30, 18 of 20 | pass | 14 of 15 pass, the rest running |
-| b3 | SIGNOFF PASS, 31 checks | +0.048 | +0.038 | 0.135% | 28 of 30, 18 of 20 | pass | 14 of 15 pass, the rest running |
-| b3_flag | SIGNOFF PASS, 31 checks | +0.048 | +0.038 | 0.135% | 28 of 30, 18 of 20 | pass | 14 of 15 pass, the rest running |
+| b2 | SIGNOFF PASS, 31 checks | +0.051 | +0.039 | 0.136% | 28 of 30, 18 of 20 | pass | pass |
+| b2_flag | SIGNOFF PASS, 31 checks | +0.051 | +0.039 | 0.136% | 29 of 30, 18 of 20 | pass | pass |
+| b3 | SIGNOFF PASS, 31 checks | +0.048 | +0.038 | 0.135% | 28 of 30, 18 of 20 | pass | pass |
+| b3_flag | SIGNOFF PASS, 31 checks | +0.048 | +0.038 | 0.135% | 28 of 30, 18 of 20 | pass | pass |
 
 The own checks are those that `make signoff` runs for each revision (test
 plan, section 5), the GDS antenna check among them. A0's two wall runs
