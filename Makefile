@@ -380,8 +380,11 @@ ci:
 	$(MAKE) check-wall-b1
 	$(MAKE) check-wall-b1-flag
 	$(MAKE) b3-rtl
-	$(MAKE) check-wall-b3
-	$(MAKE) check-wall-b3-flag
+	$(MAKE) b4-rtl
+	$(MAKE) check-wall-b4
+	$(MAKE) check-wall-b4-flag
+	$(MAKE) b4-check-cases
+	$(MAKE) test-link-disable-check
 	$(MAKE) test-wall-reset-check
 	$(MAKE) test-wall-ring-check
 	$(MAKE) check-respin-views
@@ -426,17 +429,19 @@ OWN_CHECKS    = check-model check-fourstate check-fourstate-synth check-reserved
 # the committed ones with them, so they extract the database themselves.
 # Revision B0's two variants follow on A0's final database
 # (signoff-b0 in eco/b0_layout.mk).
-.PHONY: signoff signoff-a0 signoff-b0-part signoff-b1-part signoff-b2-part signoff-b3-part signoff-bad-inputs \
+.PHONY: signoff signoff-a0 signoff-b0-part signoff-b1-part signoff-b2-part signoff-b3-part signoff-b4-part \
+        signoff-bad-inputs \
         test-signoff-verdict-check
 SIGNOFF_FAILURES = build/signoff_failures.txt
 SIGNOFF_LISTED  ?= signoff/pending
 SIGNOFF_NAMES    = avezzano_tmo avezzano_tmo_b0 avezzano_tmo_b0_flag avezzano_tmo_b1 avezzano_tmo_b1_flag \
-                   avezzano_tmo_b2 avezzano_tmo_b2_flag avezzano_tmo_b3 avezzano_tmo_b3_flag
+                   avezzano_tmo_b2 avezzano_tmo_b2_flag avezzano_tmo_b3 avezzano_tmo_b3_flag \
+                   avezzano_tmo_b4 avezzano_tmo_b4_flag
 
 # Each failing step is written to the failures file as its revision and
 # name, followed by the items that failed where the step writes them
 # (a0 check-wall abandon links ring). A part that failed without naming
-# a step is written as a whole, which no row can list. B1 to B3 run
+# a step is written as a whole, which no row can list. B1 to B4 run
 # beside B0, and each of their variants' layouts waits for a fresh final
 # database of the variant that it is laid out on.
 signoff:
@@ -444,15 +449,15 @@ signoff:
 	rm -f $(SIGNOFF_FAILURES)
 	$(MAKE) signoff-a0 || { grep -qs '^a0 ' $(SIGNOFF_FAILURES) || echo "a0 signoff-a0" >> $(SIGNOFF_FAILURES); }
 	touch $(RESPIN_WAIT_STAMP)
-	$(MAKE) -j 5 --output-sync=target signoff-b0-part signoff-b1-part signoff-b2-part signoff-b3-part \
-	  signoff-bad-inputs RESPIN_WAIT=1
+	$(MAKE) -j 6 --output-sync=target signoff-b0-part signoff-b1-part signoff-b2-part signoff-b3-part \
+	  signoff-b4-part signoff-bad-inputs RESPIN_WAIT=1
 	python3 scripts/signoff_verdict.py --failures $(SIGNOFF_FAILURES) --listed $(SIGNOFF_LISTED) \
 	  --reports build/signoff $(SIGNOFF_NAMES)
 
 signoff-b0-part:
 	$(MAKE) signoff-b0 || { grep -qs '^b0' $(SIGNOFF_FAILURES) || echo "b0 signoff-b0" >> $(SIGNOFF_FAILURES); }
 
-signoff-b1-part signoff-b2-part signoff-b3-part: signoff-%-part:
+signoff-b1-part signoff-b2-part signoff-b3-part signoff-b4-part: signoff-%-part:
 	$(MAKE) signoff-$* || { grep -qs '^$*' $(SIGNOFF_FAILURES) || echo "$* signoff-$*" >> $(SIGNOFF_FAILURES); }
 
 # The bad inputs of the own checks that need A0's final database and its
@@ -537,8 +542,10 @@ include eco/checks.mk
 include eco/b1.mk
 include eco/b2.mk
 include eco/b3.mk
+include eco/b4.mk
 include eco/respin_layout.mk
 include eco/b1_tests.mk
 include eco/b2_tests.mk
 include eco/b3_tests.mk
+include eco/b4_tests.mk
 include tests/wall/wall.mk

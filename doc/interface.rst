@@ -101,7 +101,10 @@ take a word. It may drop ``rx_ready`` while received words wait for a free
 cycle of their curve bank. A disabled link keeps ``rx_ready`` high and
 discards every word, and its send port sends nothing. Disabling a link
 abandons the set that it is sending, after the word on the port has been
-taken, and discards the set that it is receiving.
+taken, and discards the set that it is receiving. Only revision B4 discards
+that set when no word arrives while the link is disabled. In A0 to B3 the
+data words that follow the enable complete it, so a set that was discarded
+can be counted in LINK_WEST or LINK_EAST and used at the seam.
 
 1.4 Register ring ports
 -----------------------

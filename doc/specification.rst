@@ -494,6 +494,12 @@ open is discarded. A set is complete after 64 data words, and its words go
 into the bank addresses of column -1 (west) or column 8 (east). A disabled
 link keeps ``rx_ready`` high and discards every word.
 
+From revision B4 on, a disable discards the partial set in its first cycle,
+whether or not a word arrives while the link is disabled. In A0 to B3 the set
+stays open until a word arrives during the disable, so a disable and enable
+that no word crosses leave it open, and the data words received after the
+enable complete it (section 9.8).
+
 6.4 Neighbour copies
 --------------------
 
@@ -677,7 +683,7 @@ its insertion delay at or below 3.0 ns and its skew at or below 0.6 ns at the
 slow corner, with maximum wire parasitics, over every register and SRAM
 clock pin.
 
-9 Test, Spare Cells and Revisions B0 to B3
+9 Test, Spare Cells and Revisions B0 to B4
 ==========================================
 
 9.1 Scan
@@ -764,6 +770,10 @@ b3         Those of b2, then ``link_ready``,                    ``build/b3``
            ``link_ready_test`` (section 9.7)
 b3_flag    Those of b2_flag, then ``link_ready``,               ``build/b3_flag``
            ``link_ready_test`` (section 9.7)
+b4         Those of b3, then ``link_disable``,                  ``build/b4``
+           ``link_disable_test`` (section 9.8)
+b4_flag    Those of b3_flag, then ``link_disable``,             ``build/b4_flag``
+           ``link_disable_test`` (section 9.8)
 =========  ===================================================  =================
 
 In change 1 the tally stage's window ID selects the window's active overlay
@@ -1116,6 +1126,67 @@ a split decides only whether the word at the port was taken, never takes it
 twice, and the receive port is unchanged. The split
 bench of the Avezzano-TMO Test Plan, section 5.6, shows the fault on A0's
 RTL and on B2's, and its absence on B3's on both ports.
+
+9.8 Revision B4
+---------------
+
+Revision B4 is a metal-only change of B3's routed databases, under the same
+rules as B0 (section 9.3). It takes only spare cells that B0 to B3 left
+free and keeps every cell and connection of their changes. It carries
+change 6 below, and it is built in two variants, one on each B3 variant.
+
+==================  ===========================================================  =====  =====
+Change              Implementation in B4                                         Cells  Limit
+==================  ===========================================================  =====  =====
+6 Receiver disable  On each link ``recv_open`` is cleared in every cycle in      2      30
+                    which the link is disabled, so that a disable discards the
+                    partial set whether or not a word arrives during it
+                    (section 6.3).
+==================  ===========================================================  =====  =====
+
+The variants are listed below. Each applies the patches of its B3 variant,
+then ``link_disable`` and ``link_disable_test`` (section 9.4), and ``make
+b4-rtl`` writes the copies. ``link_disable`` changes only the receiver's
+``recv_open`` register. ``link_disable_test`` makes a CONTROL write that
+clears a link enable discard that link's partial set in the reference
+model, and adds the testbench run ``link_disable`` (Avezzano-TMO Test Plan,
+section 3.13).
+
+=========  ==========================  ================
+Variant    Laid out on                 Changes
+=========  ==========================  ================
+b4         b3's final database         1, 2, 3, 4, 5, 6
+b4_flag    b3_flag's final database    2, 3, 4, 5, 6
+=========  ==========================  ================
+
+In A0 to B3 ``recv_open`` is written only in a cycle with a received word,
+and the clear for a disabled link sits inside that condition. A disable and
+enable that no word crosses therefore leave the set open with its word
+index, and the data words received after the enable are stored as the rest
+of the discarded set. The last of them completes it, counts it in
+``sets_completed`` and makes it the newest copy, which the next frame start
+puts into use. CONTROL's link enables reset to 1 and are held inverted in
+flip-flops that reset to 0. Change 6 puts a spare mux ahead of the D input
+of each link's ``recv_open``, selected by that inverted enable, which passes
+the former next state while the link is enabled and the mux's tie-low input
+while it is disabled. The select is taken from the buffered copy of the
+enable that runs nearest the mux, because the register's own net spans the
+core and broke the antenna rule when it was routed again with the new pin.
+The spare cells of each link are listed below.
+
+=====  =====  ===============================================  ==========================  ===============
+Cells  Kind   Inputs                                           Output                      Placed beside
+=====  =====  ===============================================  ==========================  ===============
+1      mux2   S the inverted link enable, A0 the former next   ``recv_open_kept``, to the  ``recv_open``
+              state of ``recv_open``, A1 tied low              D input of ``recv_open``
+=====  =====  ===============================================  ==========================  ===============
+
+The word index and the set number keep their values, because a header
+restarts the index before the next set is stored. The ECO script
+(``flow/scripts/b4_eco.tcl``) finds each ``recv_open`` and link enable
+register by name, and stops with an error where the enable is not a
+reset-to-1 register on a reset-to-0 flip-flop or the mux's A1 is not tied
+low.
 
 10 Floorplan
 ============

@@ -177,24 +177,29 @@ at 2.668 s together.
 
 The runs are listed below with their case, the latency required of each pixel
 (in two reset runs only in the last play of the case), and the findings of the
-Avezzano-TMO Design Review, sections 1 and 2, that each covers.
+Avezzano-TMO Design Review, sections 1, 2 and 7, that each covers.
 
-================================  =========  ==============  =========
-Run                               Case       Latency         Findings
-================================  =========  ==============  =========
-``+test=workload``                workload   20              R4
-``+test=backpressure +seed=2``    basic      no              R5, R9
-``+test=stall_positions``         basic      no              R5, R9
-``+test=reset_core``              basic      20, last play   R4, R8
-``+test=reset_ring +seed=3``      basic      20              R8
-``+test=reset_both +seed=4``      basic      20, last play   R8
-``+test=tables``                  tables     20              R2
-``+test=exchange +seed=5``        exchange   20              R6, R7
-``+test=edges``                   edges      20              R11, R12
-``+test=blanking``                basic      20              R13
-``+test=table_stall``             basic      no              R17
-``+test=exchange_span``           workload   20              R15
-================================  =========  ==============  =========
+================================  ============  ==============  =========
+Run                               Case          Latency         Findings
+================================  ============  ==============  =========
+``+test=workload``                workload      20              R4
+``+test=backpressure +seed=2``    basic         no              R5, R9
+``+test=stall_positions``         basic         no              R5, R9
+``+test=reset_core``              basic         20, last play   R4, R8
+``+test=reset_ring +seed=3``      basic         20              R8
+``+test=reset_both +seed=4``      basic         20, last play   R8
+``+test=tables``                  tables        20              R2
+``+test=exchange +seed=5``        exchange      20              R6, R7
+``+test=edges``                   edges         20              R11, R12
+``+test=blanking``                basic         20              R13
+``+test=table_stall``             basic         no              R17
+``+test=exchange_span``           workload      20              R15
+``+test=link_disable``            link_disable  20              R33
+================================  ============  ==============  =========
+
+The run ``link_disable`` is in the testbench of revision B4 alone
+(``eco/link_disable_test.patch``), and its sign-off runs it as the
+thirteenth.
 
 3.1 workload
 ------------
@@ -391,6 +396,29 @@ Once the set for frame 1 has completed inside frame 1, STATUS bit 1 must show
 the west side unavailable, and at the start of frame 2 it must show it
 available.
 
+3.13 link_disable
+-----------------
+
+The case ``link_disable`` (``eco/gen_b4_cases.py``, with the reference model
+of B4) sends each link the header and 63 data words of a set (0x64 west,
+0x96 east) before frame 0. At the start of frame 0 CONTROL is written 0x0002,
+0x0003, 0x0001 and 0x0003, which disables each link and enables it again,
+and the last data word of each set follows alone before frame 1. Frame 1
+starts only after LINK_WEST and LINK_EAST have been read after the lone
+words, and both must read 0x0000. The case then reads STATUS, LINK_WEST
+and LINK_EAST in frames 1 and 2, with both sides unavailable in frame 1, and
+its seam pixels follow the tile's own edge columns. Fresh sets before frame 2
+show that both links still receive. The neighbours leave 30% of their cycles
+empty, and the sink is always ready.
+
+The testbench checks the order that the case relies on and fails with ``run
+order not kept`` where it was broken: all 64 words taken before the first
+CONTROL write, none offered until the last write is answered, and the lone
+word offered only after it. The RTL of A0 and of B3 fails the run with ``set
+abandoned by the CONTROL disable completed by the lone data word after the
+enable on the west link (LINK_WEST reads 0100) and the east link (LINK_EAST
+reads 0100), expected 0000``. With change 6 the run passes.
+
 4 Sign-off Function Checks
 ==========================
 
@@ -577,10 +605,10 @@ specification, section 9.4. The checks made for B0 alone are listed below.
 |                           |                                  | patched model's arithmetic passes.                 |              |
 +---------------------------+----------------------------------+----------------------------------------------------+--------------+
 
-5.3 Checks of revisions B1 to B3
+5.3 Checks of revisions B1 to B4
 --------------------------------
 
-Revisions B1 to B3 are checked in ``make signoff`` for each variant on its
+Revisions B1 to B4 are checked in ``make signoff`` for each variant on its
 final database. Against A0 each runs the sign-off's frozen check,
 ``check-base-layers`` and ``check-spares-b0`` as B0 does, and against the
 variant that it is laid out on it runs the checks below (``RESPIN_VARIANT``
@@ -594,8 +622,8 @@ own checks run in ``make signoff`` beside them.
 | Target                     | Runs                                | Checks and limit                                  | Where   |
 +============================+=====================================+===================================================+=========+
 | ``check-eco-gates-respin`` | ``scripts/check_eco_gates.tcl``     | The items of ``check-eco-gates`` against the      | signoff |
-|                            | with ``ECO_CHANGE`` 3 (B1), 4 (B2)  | variant below, with every spare put to use since  |         |
-|                            | or 5 (B3)                           | it counted for the revision's change, at most 30  |         |
+|                            | with ``ECO_CHANGE`` 3 (B1), 4 (B2), | variant below, with every spare put to use since  |         |
+|                            | 5 (B3) or 6 (B4)                    | it counted for the revision's change, at most 30  |         |
 |                            |                                     | gates                                             |         |
 +----------------------------+-------------------------------------+---------------------------------------------------+---------+
 | ``check-eco-timing``       | ``scripts/check_eco_timing.tcl``    | Worst setup and hold path through each new gate   | signoff |
@@ -603,32 +631,37 @@ own checks run in ``make signoff`` beside them.
 |                            |                                     | derates and propagated clocks, every driver on it |         |
 |                            |                                     | annotated, slack at least 0                       |         |
 +----------------------------+-------------------------------------+---------------------------------------------------+---------+
-| ``check-respin-views``     | ``cmp`` of the committed views      | The abstract and the pin table of each B1, B2 and | ci      |
-|                            |                                     | B3 variant equal A0's                             |         |
+| ``check-respin-views``     | ``cmp`` of the committed views      | The abstract and the pin table of each B1 to B4   | ci      |
+|                            |                                     | variant equal A0's                                |         |
 +----------------------------+-------------------------------------+---------------------------------------------------+---------+
 | ``check-wall-b1``,         | ``tests/wall/run.sh`` on the        | The wall checks of section 7.2 against the        | ci      |
 | ``check-wall-b1-flag``     | variant's RTL                       | variant's own wall case                           |         |
 +----------------------------+-------------------------------------+---------------------------------------------------+---------+
 | ``check-wall-b2``,         | ``tests/wall/run.sh`` on the        | The same against the wall case of the B1 variant  | signoff |
-| ``check-wall-b2-flag``,    | variant's RTL                       | that it descends from                             | (B2),   |
-| ``check-wall-b3``,         |                                     |                                                   | ci (B3) |
-| ``check-wall-b3-flag``     |                                     |                                                   |         |
+| ``check-wall-b2-flag``,    | variant's RTL                       | that it descends from                             | (B2,    |
+| ``check-wall-b3``,         |                                     |                                                   | B3),    |
+| ``check-wall-b3-flag``,    |                                     |                                                   | ci (B4) |
+| ``check-wall-b4``,         |                                     |                                                   |         |
+| ``check-wall-b4-flag``     |                                     |                                                   |         |
 +----------------------------+-------------------------------------+---------------------------------------------------+---------+
 | ``check-wall-netlist-b1``, | ``tests/wall/run.sh`` on the        | The same on four instances of the final netlist   | signoff |
 | ``check-wall-netlist-b2``, | variant's final netlist             |                                                   |         |
-| ``check-wall-netlist-b3``  |                                     |                                                   |         |
+| ``check-wall-netlist-b3``, |                                     |                                                   |         |
+| ``check-wall-netlist-b4``  |                                     |                                                   |         |
 | and their ``-flag`` forms  |                                     |                                                   |         |
 +----------------------------+-------------------------------------+---------------------------------------------------+---------+
 | ``check-core-reset-split`` | The split bench (section 5.5) on    | Every access answered once after a split core     | ci      |
 | and its ``-flag`` form     | the variant's ring bridge           | reset, and served after the release               |         |
 +----------------------------+-------------------------------------+---------------------------------------------------+---------+
 | ``check-link-split`` and   | The link split bench (section 5.6)  | The send port's rule and every word sent once and | ci      |
-| its ``-flag`` form         | on the variant's exchange link      | whole after a split neighbour reset, and every    |         |
-|                            |                                     | word received once with whole sets completed      |         |
+| its ``-flag`` form, and    | on the variant's exchange link      | whole after a split neighbour reset, and every    | (B3),   |
+| ``check-link-split-b4``    |                                     | word received once with whole sets completed      | signoff |
+| and its ``-flag`` form     |                                     |                                                   | (B4)    |
 +----------------------------+-------------------------------------+---------------------------------------------------+---------+
 
 The layout stage also writes ``b1_routing_changes.txt``,
-``b2_routing_changes.txt`` or ``b3_routing_changes.txt`` beside the flow's reports, from
+``b2_routing_changes.txt``, ``b3_routing_changes.txt`` or ``b4_routing_changes.txt``
+beside the flow's reports, from
 ``scripts/routing_changes.py`` on the DEF files of the variant below and of
 the new one. It lists the nets that the revision added, the nets below that
 it rewired, and the nets below that the detailed router routed again with their
@@ -741,6 +774,11 @@ shares its script and bad input with ``check-fourstate``.
 |                            | RTL (the fault itself), and on b1's    | the word on the port of the set abandoned at |          |
 |                            | RTL, which must pass                   | the build after frame 1`` on both            |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
+| ``test-link-disable-check``| The B4 testbench's ``link_disable``    | ``BENCH FAIL: set abandoned by the CONTROL   | ci       |
+|                            | run on A0's and on b3's RTL (the fault | disable completed by the lone data word      |          |
+|                            | itself), and on b4's RTL, which must   | after the enable`` on both links, on both    |          |
+|                            | pass                                   |                                              |          |
++----------------------------+----------------------------------------+----------------------------------------------+----------+
 | ``test-wall-reset-check``  | Tile 0 rejoining without its register  | ``FAIL pixels tile 0 frame 10 pixel``        | ci       |
 |                            | writes, on A0 with the link fix        |                                              |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
@@ -755,9 +793,9 @@ shares its script and bad input with ``check-fourstate``.
 |                            | A ring node that leaves the ring reset | ``FAIL ring packet of 1 flits with header``  | ci       |
 |                            | in its response state                  | ... ``came back with no access outstanding`` |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
-| ``test-signoff-verdict-``  | Seven PASS verdicts with A0's two wall | Passes with six ``LISTED`` lines             | ci       |
-| ``check``                  | runs failing on the listed items ring, |                                              |          |
-|                            | links and abandon                      |                                              |          |
+| ``test-signoff-verdict-``  | Eleven PASS verdicts with A0's two     | Passes with six ``LISTED`` lines             | ci       |
+| ``check``                  | wall runs failing on the listed items  |                                              |          |
+|                            | ring, links and abandon                |                                              |          |
 +----------------------------+----------------------------------------+----------------------------------------------+----------+
 |                            | The same with ``check-wall-b1``        | ``FAIL  b1 check-wall-b1 links: failed and   | ci       |
 |                            | failing on links too                   | not listed`` and a non-zero exit             |          |

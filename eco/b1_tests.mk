@@ -7,12 +7,7 @@ B1_TESTS_MK := $(lastword $(MAKEFILE_LIST))
 LINK_CHECK_DIR ?= build/link_abandon
 LINK_CHECK_RUN  = +verilator+seed+1 +test=exchange +seed=5 +period_ns=7.518
 
-LINK_CHECK_SRAMS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-LINK_CHECK_MODELS = $(LINK_CHECK_SRAMS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-                    $(LINK_CHECK_SRAMS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
-                    $(LINK_CHECK_SRAMS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-                    $(LINK_CHECK_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                    scripts/sim_models/sg13g2_slgcp_1.v
+include eco/bench.mk
 
 # RTL of each revision under the testbench of B1
 LINK_CHECK_RTL_a0 = rtl
@@ -29,21 +24,8 @@ LINK_CHECK_FAIL = ^BENCH FAIL: west link sent [0-9a-f]* after the word on the po
 # Benches
 # ----------------------------------------------------------------
 
-# The C++ is compiled without optimization through the make jobserver, so
-# that the three builds share four jobs. The testbench file alone takes
-# about 12 s, and at the usual -Os the bench builds for two minutes.
 $(LINK_CHECK_BENCHES): link-abandon-bench-%:
-	test -n "$(PDK_ROOT)"
-	rm -rf $(LINK_CHECK_DIR)/$*
-	mkdir -p $(LINK_CHECK_DIR)/$*
-	verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
-	  --x-initial unique --x-assign unique --output-split 20000 --output-split-cfuncs 1000 \
-	  --top-module avezzano_tmo_tb --prefix Vbench -o bench -Mdir $(LINK_CHECK_DIR)/$*/obj \
-	  $(LINK_CHECK_MODELS) $(LINK_CHECK_RTL_$*)/*.sv $(B1_DIR)/tb/avezzano_tmo_tb.sv \
-	  > $(LINK_CHECK_DIR)/$*/verilate.log 2>&1
-	+$(MAKE) -s -C $(LINK_CHECK_DIR)/$*/obj -f Vbench.mk OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 \
-	  > $(LINK_CHECK_DIR)/$*/compile.log 2>&1
+	$(call verilate_bench,$(LINK_CHECK_DIR)/$*,$(LINK_CHECK_RTL_$*),$(B1_DIR)/tb/avezzano_tmo_tb.sv)
 
 # ----------------------------------------------------------------
 # Send held across builds

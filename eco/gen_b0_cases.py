@@ -176,34 +176,41 @@ CASES = {
 # Output files
 # ----------------------------------------------------------------
 
-def main():
-    parser = argparse.ArgumentParser(description='Write the B0 test cases with the patched reference model.')
-    parser.add_argument('--model', default=MODEL_DIR, help='folder of the patched model and case generator')
+# Shared with the generators of later revisions, which pass their own
+# cases, model folder and, where the title line differs, writer
+def run(description, cases, model_dir, write=None):
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument('--model', default=model_dir, help='folder of the patched model and case generator')
     parser.add_argument('--hist-bins', type=int, default=8, choices=(8, 16, 32))
     parser.add_argument('--out', default=CASES_DIR)
     parser.add_argument('--check', action='store_true',
                         help='regenerate into a temporary folder and compare with the committed cases')
-    parser.add_argument('cases', nargs='*', default=list(CASES))
+    parser.add_argument('cases', nargs='*', default=list(cases))
     arguments = parser.parse_args()
 
     for name in arguments.cases:
-        if name not in CASES:
+        if name not in cases:
             parser.error('unknown case %s' % name)
 
-    sys.path.insert(0, os.path.abspath(arguments.model))
+    model_path = os.path.abspath(arguments.model)
+    if not os.path.isfile(os.path.join(model_path, 'gen_cases.py')):
+        parser.error('no case generator in %s' % model_path)
+    sys.path.insert(0, model_path)
     generator = importlib.import_module('gen_cases')
     model = importlib.import_module('avezzano_model')
     for name in arguments.cases:
-        generator.CASES[name] = lambda hist_bins, build=CASES[name]: build(generator, model, hist_bins)
+        generator.CASES[name] = lambda hist_bins, build=cases[name]: build(generator, model, hist_bins)
+    if write is None:
+        write = lambda generator, directory, name, hist_bins: generator.write_case(directory, name, hist_bins)
 
     if not arguments.check:
         for name in arguments.cases:
-            generator.write_case(arguments.out, name, arguments.hist_bins)
+            write(generator, arguments.out, name, arguments.hist_bins)
         return 0
 
     with tempfile.TemporaryDirectory() as scratch:
         for name in arguments.cases:
-            generator.write_case(scratch, name, arguments.hist_bins)
+            write(generator, scratch, name, arguments.hist_bins)
         differences = generator.compare_trees(arguments.out, scratch, arguments.cases)
     for line in differences:
         print('CHECK FAIL %s' % line)
@@ -212,6 +219,10 @@ def main():
         return 1
     print('CHECK PASS %d cases match the generator' % len(arguments.cases))
     return 0
+
+
+def main():
+    return run('Write the B0 test cases with the patched reference model.', CASES, MODEL_DIR)
 
 
 if __name__ == '__main__':

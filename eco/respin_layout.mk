@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# respin_layout.mk    Revisions B1 to B3 laid out on the one before
+# respin_layout.mk    Revisions B1 to B4 laid out on the one before
 # ----------------------------------------------------------------
 
 # Each variant is laid out on the final database of its base variant by
@@ -12,23 +12,26 @@ RESPIN_BASE_b2      = b1
 RESPIN_BASE_b2_flag = b1_flag
 RESPIN_BASE_b3      = b2
 RESPIN_BASE_b3_flag = b2_flag
+RESPIN_BASE_b4      = b3
+RESPIN_BASE_b4_flag = b3_flag
 
 RESPIN_REVISION = $(firstword $(subst _, ,$(RESPIN_VARIANT)))
 RESPIN_CHANGE_b1 = 3
 RESPIN_CHANGE_b2 = 4
 RESPIN_CHANGE_b3 = 5
+RESPIN_CHANGE_b4 = 6
 
 RESPIN_BASE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/avezzano_tmo/$(RESPIN_BASE_$(RESPIN_VARIANT))
 RESPIN_RESULTS      = $(WORK_HOME)/results/ihp-sg13g2/avezzano_tmo/$(RESPIN_VARIANT)
 RESPIN_REPORTS      = $(WORK_HOME)/reports/ihp-sg13g2/avezzano_tmo/$(RESPIN_VARIANT)
 RESPIN_SCRIPT       = flow/scripts/$(RESPIN_REVISION)_eco.tcl
 
-.PHONY: respin-layout b1-layout b2-layout b3-layout
+.PHONY: respin-layout b1-layout b2-layout b3-layout b4-layout
 
 # The base variant's final database is copied afresh, so the stage never
 # builds on an earlier result of its own.
 respin-layout:
-	@test -n "$(RESPIN_BASE_$(RESPIN_VARIANT))" || { echo "RESPIN_VARIANT must be b1, b2 or b3, or one of them with _flag"; exit 1; }
+	@test -n "$(RESPIN_BASE_$(RESPIN_VARIANT))" || { echo "RESPIN_VARIANT must be b1, b2, b3 or b4, or one of them with _flag"; exit 1; }
 	mkdir -p $(RESPIN_RESULTS)
 	cp $(RESPIN_BASE_RESULTS)/6_final.odb $(RESPIN_BASE_RESULTS)/6_final.sdc $(RESPIN_RESULTS)/
 	$(ORFS) FLOW_VARIANT=$(RESPIN_VARIANT) run RUN_SCRIPT=$(CURDIR)/$(RESPIN_SCRIPT) RUN_LOG_NAME_STEM=6_0_$(RESPIN_REVISION)
@@ -46,6 +49,9 @@ b2-layout:
 
 b3-layout:
 	$(MAKE) respin-layout RESPIN_VARIANT=$(or $(B3_VARIANT),b3)
+
+b4-layout:
+	$(MAKE) respin-layout RESPIN_VARIANT=$(or $(B4_VARIANT),b4)
 
 # ----------------------------------------------------------------
 # Sign-off of both variants of a revision
@@ -65,11 +71,13 @@ RESPIN_CHECKS_b2      = check-core-reset-split check-wall-b2 check-wall-netlist-
 RESPIN_CHECKS_b2_flag = check-core-reset-split-flag check-wall-b2-flag check-wall-netlist-b2-flag
 RESPIN_CHECKS_b3      = check-link-split check-wall-b3 check-wall-netlist-b3
 RESPIN_CHECKS_b3_flag = check-link-split-flag check-wall-b3-flag check-wall-netlist-b3-flag
+RESPIN_CHECKS_b4      = check-link-split-b4 check-wall-b4 check-wall-netlist-b4
+RESPIN_CHECKS_b4_flag = check-link-split-b4-flag check-wall-b4-flag check-wall-netlist-b4-flag
 
-.PHONY: signoff-b1 signoff-b2 signoff-b3 signoff-respin-variant check-eco-gates-respin test-eco-gates-respin-check \
+.PHONY: signoff-b1 signoff-b2 signoff-b3 signoff-b4 signoff-respin-variant check-eco-gates-respin test-eco-gates-respin-check \
         check-eco-timing test-eco-timing-check
 
-signoff-b1 signoff-b2 signoff-b3: signoff-%:
+signoff-b1 signoff-b2 signoff-b3 signoff-b4: signoff-%:
 	status=0; \
 	$(MAKE) $*-synth || { echo "$* $*-synth" >> $(SIGNOFF_FAILURES); status=1; }; \
 	$(MAKE) -j 2 -k --output-sync=target signoff-respin-$* signoff-respin-$*_flag || status=1; \
@@ -170,7 +178,7 @@ test-eco-timing-check:
 
 # A metal-only change keeps A0's pins and outline, so the committed
 # abstract and pin table of each variant must equal A0's.
-RESPIN_VIEW_VARIANTS ?= b1 b1_flag b2 b2_flag b3 b3_flag
+RESPIN_VIEW_VARIANTS ?= b1 b1_flag b2 b2_flag b3 b3_flag b4 b4_flag
 RESPIN_VIEW_FILES     = avezzano_tmo.lef avezzano_tmo_pins.csv
 RESPIN_VIEWS_A0      ?= views/avezzano_tmo
 
@@ -210,7 +218,7 @@ test-respin-views-check:
 
 # Each revision's spare cells and their lines to their loads, over the
 # cell density of its first variant
-layout-png-b1 layout-png-b2 layout-png-b3: layout-png-%:
+layout-png-b1 layout-png-b2 layout-png-b3 layout-png-b4: layout-png-%:
 	LAYOUT_ODB=build/flow/results/ihp-sg13g2/avezzano_tmo/$*/6_final.odb LAYOUT_PNG=runs/routed_$*.png \
 	  LAYOUT_SPARES=1 LAYOUT_SPARES_BASE=build/flow/results/ihp-sg13g2/avezzano_tmo/$(RESPIN_BASE_$*)/6_final.odb \
 	  $(OPENROAD) scripts/layout_png.tcl

@@ -1,10 +1,11 @@
 # ----------------------------------------------------------------
-# wall.mk    Wall runs of revisions B1 to B3, reset bad inputs
+# wall.mk    Wall runs of revisions B1 to B4, reset bad inputs
 # ----------------------------------------------------------------
 
 .PHONY: check-wall-b1 check-wall-b1-flag check-wall-netlist-b1 check-wall-netlist-b1-flag \
         check-wall-b2 check-wall-b2-flag check-wall-netlist-b2 check-wall-netlist-b2-flag \
         check-wall-b3 check-wall-b3-flag check-wall-netlist-b3 check-wall-netlist-b3-flag \
+        check-wall-b4 check-wall-b4-flag check-wall-netlist-b4 check-wall-netlist-b4-flag \
         test-wall-reset-check test-wall-ring-check
 
 WALL_DIR     ?= build/wall
@@ -91,6 +92,32 @@ check-wall-netlist-b3:
 check-wall-netlist-b3-flag:
 	tests/wall/run.sh --netlist $(WALL_NETLIST_B3_FLAG) --case tests/cases/wall_b1_flag \
 	  --work $(WALL_DIR)/netlist_b3_flag --items $(FAILED_ITEMS)/$@.txt
+
+# B4 differs from B3 only after a disable with a set partly received,
+# which the wall cases never make, so each variant runs the case of its
+# B1 variant too.
+WALL_B4_RTL          ?= build/b4/rtl
+WALL_B4_FLAG_RTL     ?= build/b4_flag/rtl
+WALL_NETLIST_B4      ?= build/flow/results/ihp-sg13g2/avezzano_tmo/b4/6_final.v
+WALL_NETLIST_B4_FLAG ?= build/flow/results/ihp-sg13g2/avezzano_tmo/b4_flag/6_final.v
+
+check-wall-b4:
+	python3 model/wall_model.py --check
+	tests/wall/run.sh --rtl $(WALL_B4_RTL) --case tests/cases/wall_b1 --work $(WALL_DIR)/b4 \
+	  --items $(FAILED_ITEMS)/$@.txt
+
+check-wall-b4-flag:
+	python3 model/wall_model.py --check
+	tests/wall/run.sh --rtl $(WALL_B4_FLAG_RTL) --case tests/cases/wall_b1_flag --work $(WALL_DIR)/b4_flag \
+	  --items $(FAILED_ITEMS)/$@.txt
+
+check-wall-netlist-b4:
+	tests/wall/run.sh --netlist $(WALL_NETLIST_B4) --case tests/cases/wall_b1 --work $(WALL_DIR)/netlist_b4 \
+	  --items $(FAILED_ITEMS)/$@.txt
+
+check-wall-netlist-b4-flag:
+	tests/wall/run.sh --netlist $(WALL_NETLIST_B4_FLAG) --case tests/cases/wall_b1_flag \
+	  --work $(WALL_DIR)/netlist_b4_flag --items $(FAILED_ITEMS)/$@.txt
 
 # ----------------------------------------------------------------
 # Bad inputs of the reset checks
