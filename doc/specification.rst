@@ -1150,7 +1150,7 @@ b4-rtl`` writes the copies. ``link_disable`` changes only the receiver's
 ``recv_open`` register. ``link_disable_test`` makes a CONTROL write that
 clears a link enable discard that link's partial set in the reference
 model, and adds the testbench run ``link_disable`` (Avezzano-TMO Test Plan,
-section 3.13).
+section 3.13), which B4's sign-off plays after the late-set case in one run.
 
 =========  ==========================  ================
 Variant    Laid out on                 Changes

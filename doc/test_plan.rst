@@ -198,8 +198,10 @@ Run                               Case          Latency         Findings
 ================================  ============  ==============  =========
 
 The run ``link_disable`` is in the testbench of revision B4 alone
-(``eco/link_disable_test.patch``), and its sign-off runs it as the
-thirteenth.
+(``eco/link_disable_test.patch``). The sign-off takes twelve runs at most,
+so B4's sign-off runs ``+test=late_set_link_disable`` in place of
+``+test=late_set``, which plays the late-set case of B0, asserts a core
+reset and then plays ``link_disable`` in the same run.
 
 3.1 workload
 ------------

@@ -68,8 +68,7 @@
       "+test=edges",
       "+test=blanking",
       "+test=table_stall",
-      "+test=late_set",
-      "+test=link_disable"
+      "+test=late_set_link_disable"
     ]
   },
   "spec": "doc/specification.rst",

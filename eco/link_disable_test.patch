@@ -86,7 +86,7 @@ diff -ruN a/tb/avezzano_tmo_tb.sv b/tb/avezzano_tmo_tb.sv
          ring_give();
        end
      end
-@@ -2383,6 +2394,97 @@
+@@ -2383,6 +2394,127 @@
    endtask
  
    // ----------------------------------------------------------------
@@ -180,23 +180,55 @@ diff -ruN a/tb/avezzano_tmo_tb.sv b/tb/avezzano_tmo_tb.sv
 +    start_held = -1;
 +  endtask
 +
++  // The sign-off takes twelve runs at most, so the link_disable case follows
++  // the late_set run after a core reset, in the same run.
++  task automatic run_late_set_link_disable();
++    logic [1:0]  reply_kind;
++    logic [15:0] reply_data;
++    int          tries;
++    run_late_set();
++    repeat (200) @(posedge clk_core);
++
++    @(posedge clk_ring);
++    #(7.0);
++    rst_core_n = 1'b0;
++    frames_since_reset = 0;
++    #(RESET_NS - 10.0);
++    abort_session();
++    #(10.0);
++    rst_core_n = 1'b1;
++    tries = 0;
++    forever begin
++      ring_transfer(KIND_READ, REG_ID, 16'h0, reply_kind, reply_data);
++      if (reply_kind == KIND_OK) break;
++      tries++;
++      if (tries > 8) fail("ring accesses still refused long after the core reset ended");
++    end
++
++    case_name = "link_disable";
++    load_case(case_name);
++    run_link_disable();
++  endtask
++
 +  // ----------------------------------------------------------------
    // Main sequence
    // ----------------------------------------------------------------
  
-@@ -2397,6 +2499,7 @@
+@@ -2397,6 +2529,8 @@
      case (test_name)
        "workload", "exchange_span":                   case_name = "workload";
        "late_set":                                    case_name = "b0_late";
 +      "link_disable":                                case_name = "link_disable";
++      "late_set_link_disable":                       case_name = "b0_late";
        "tables":                                      case_name = "tables";
        "exchange":                                    case_name = "exchange";
        "edges":                                       case_name = "edges";
-@@ -2423,6 +2526,7 @@
+@@ -2423,6 +2557,8 @@
        "table_stall":     run_table_stall();
        "exchange_span":   run_exchange_span();
        "late_set":        run_late_set();
 +      "link_disable":    run_link_disable();
++      "late_set_link_disable": run_late_set_link_disable();
        default:           fail({"unknown test ", test_name});
      endcase
  
