@@ -338,12 +338,38 @@ kit's deck as installed counts a driver that only a higher metal joins.
 |      | at 200.0 to 210.5 against 200. |          | Metal5.                        |                                      |
 +------+--------------------------------+----------+--------------------------------+--------------------------------------+
 
-7 Open Items
+7 Findings of Revision B4
+=========================
+
+A case built from the interface's rule for a disabled link, a disable and
+enable of CONTROL with no received word between them, found the case
+below. R33 is carried into B4 as change 6.
+
++------+--------------------------------+----------+--------------------------------+--------------------------------------+
+| ID   | Failing case                   | Severity | Fix                            | Covered by                           |
++======+================================+==========+================================+======================================+
+| R33  | In A0 to B3 the receiver       | Serious  | ``recv_open`` is cleared in    | ``+test=link_disable`` of B4, which  |
+|      | closes its open set only in a  |          | every cycle in which the link  | the RTL of A0 and of B3 fails.       |
+|      | cycle with a received word, so |          | is disabled, change 6 of       | ``make test-link-disable-check`` in  |
+|      | a disable and enable that no   |          | revision B4, from one spare    | ``make ci``. Revision B4 signed off  |
+|      | word crosses leave a partial   |          | mux on each link. A0 to B3     | in run r37.                          |
+|      | set open. The data words after |          | keep the fault as released.    |                                      |
+|      | the enable complete it, it is  |          |                                |                                      |
+|      | counted in LINK_WEST or        |          |                                |                                      |
+|      | LINK_EAST, and the next frame  |          |                                |                                      |
+|      | maps its seam pixels with the  |          |                                |                                      |
+|      | discarded words. The reference |          |                                |                                      |
+|      | model had the same gap, so no  |          |                                |                                      |
+|      | case of A0's showed it.        |          |                                |                                      |
++------+--------------------------------+----------+--------------------------------+--------------------------------------+
+
+8 Open Items
 ============
 
 R28 is open, and R27 is closed by the window given in the Avezzano-TMO
 Interface, section 5.2. R32 is closed in the layouts of every revision
-from run r36 on. R31 is closed in revision B3, while A0 to B2 keep it
+from run r36 on. R33 is closed in revision B4, while A0 to B3 keep it as
+released. R31 is closed in revision B3, while A0 to B2 keep it
 as released. R29 is closed in revision B2, while A0, B0 and B1 keep it as
 released. R24 is closed in revision B1, while A0
 and both variants of B0 keep the fault as released. Every other finding is covered

@@ -49,7 +49,7 @@ kit provides.
 
 The committed views are those of the final database of run r36, the first
 with a diode beside every SRAM input, whose sign-off rebuilt them and found
-them equal. Their tables differ from those of release 1.1 by up to 0.32 ns
+them equal, and those of B4 come from run r37 in the same way. Their tables differ from those of release 1.1 by up to 0.32 ns
 at the slow corner, in the clock-to-output of ``vout_tdata[27]``, so a chip
 timed with the earlier views is timed again.
 
@@ -255,12 +255,13 @@ the one for test generation. After stitching, chains 0 to 5 hold 705
 flip-flops each, chain 6 holds 700 and chain 7 holds 114 (run r30, scan
 shift simulation of the final netlist).
 
-9 Revisions B0 to B3
+9 Revisions B0 to B4
 ====================
 
 A0 ships without two changes, which belong to revision B0, B0 without a
 third, which belongs to revision B1, B1 without a fourth, which belongs to
-revision B2, and B2 without a fifth, which belongs to revision B3. Each is a
+revision B2, B2 without a fifth, which belongs to revision B3, and B3
+without a sixth, which belongs to revision B4. Each is a
 metal-only change of the
 routed database before it that uses spare cells alone and adds no port and
 no cell, so its outline and pins are those of A0. Its views are written from
@@ -274,14 +275,17 @@ Change             Effect                                                       
 2 Late-set flag    STATUS bit 15 becomes a sticky flag, readable over the ring,  In both variants
                    set when a neighbour's edge curves arrive after the next
                    frame has started
-3 Link abandon     A new build or a disable also clears the send skid buffer,    In both variants of B1 to B3
+3 Link abandon     A new build or a disable also clears the send skid buffer,    In both variants of B1 to B4
                    so that an abandoned set leaves no data word behind
-4 Core-reset sync  The ring side reads the core reset through a synchronizer,    In both variants of B2 and B3
+4 Core-reset sync  The ring side reads the core reset through a synchronizer,    In both variants of B2 to B4
                    so that a core reset during a ring access never leaves the
                    access unanswered
-5 Link send ready  Only ``tx_valid`` reads ``tx_ready``, so that a               In both variants of B3
+5 Link send ready  Only ``tx_valid`` reads ``tx_ready``, so that a               In both variants of B3 and B4
                    neighbour's core reset never makes the send port repeat,
                    drop or mix a word
+6 Receiver         A disable discards the set being received even when no word   In both variants of B4
+  disable          arrives while the link is disabled, so that the words after
+                   the enable never complete it
 =================  ============================================================  ==============================
 
 In A0 the overlay bit is stored and readable without effect (Avezzano-TMO
@@ -307,19 +311,28 @@ laid out on each B2 variant, ``b3`` on ``b2`` and ``b3_flag`` on
 ``b2_flag``. Change 5 takes a spare inverter and a spare mux on each link
 and moves three inputs of each send port (Avezzano-TMO Block
 Specification, section 9.7). Its views are committed under
-``views/avezzano_tmo-b3/`` and ``views/avezzano_tmo-b3_flag/``. The table
-below gives the revision that a chip takes and the views that it is timed
-with.
+``views/avezzano_tmo-b3/`` and ``views/avezzano_tmo-b3_flag/``. B4 is
+laid out on each B3 variant, ``b4`` on ``b3`` and ``b4_flag`` on
+``b3_flag``. Change 6 takes a spare mux on each link and moves the D input
+of each receiver's ``recv_open`` (Avezzano-TMO Block Specification, section
+9.8). Its views are committed under ``views/avezzano_tmo-b4/`` and
+``views/avezzano_tmo-b4_flag/``. The table below gives the revision that a
+chip takes and the views that it is timed with.
 
 =============================  ==========  ====================================  ==============================
 Chip                           Revision    Timing models and constraints         Carries
 =============================  ==========  ====================================  ==============================
-Overlay skip approved          b3          ``views/avezzano_tmo-b3/``            Changes 1 to 5
-Overlay skip not approved      b3_flag     ``views/avezzano_tmo-b3_flag/``       Changes 2 to 5
+Overlay skip approved          b4          ``views/avezzano_tmo-b4/``            Changes 1 to 6
+Overlay skip not approved      b4_flag     ``views/avezzano_tmo-b4_flag/``       Changes 2 to 6
 =============================  ==========  ====================================  ==============================
 
-A0, B0, B1 and B2 stay released as they are. All of them can send a link
-word twice, drop one or send one that mixes two when a neighbour's core
+A0 to B3 stay released as they are. All of them keep a partly received
+set open across a disable and enable of its link that no word crosses, so
+that the data words after the enable complete it and the seam pixels of the
+next frame use it (Avezzano-TMO Interface, section 1.3). A chip built with
+one of them must disable a link only while no set is being received, or must
+keep it disabled until a word has arrived, which closes the set in every
+revision. A0, B0, B1 and B2 can also send a link word twice, drop one or send one that mixes two when a neighbour's core
 reset falls inside the setup and hold window of a ``clk_core`` edge
 (Avezzano-TMO Interface, section 1.3). A chip built with one of them must
 accept that the neighbour may then take a wrong set number or miss a set
@@ -337,20 +350,23 @@ B1 nets, among them the bridge's ring reset, and the router routes 37 others
 again with their connections unchanged, 3 of them beside the new wires. B3
 rewires 13 B2 nets, and the router routes 35 others again, 3 of them beside
 the new wires. These counts are those of run r36 and hold for both variants
-of each revision. The clock buffers and their placement are those of A0.
+of each revision. B4 rewires 6 B3 nets, and the router routes 27 others
+again, none of them beside the new wires (run r37, both variants). The clock buffers and their placement are those of A0.
 
-The pin table and the abstract of every B0 to B3 variant equal A0's. The clock tree
+The pin table and the abstract of every B0 to B4 variant equal A0's. The clock tree
 is A0's: the sign-off's frozen check compares it with A0's database, and the
 block's clock check reads the same insertion delay (2.708 ns) and skew
 (0.540 ns) on ``clk_core`` at the slow corner in A0 and in every variant
-of run r36. The timing models differ from A0's through the
+of runs r36 and r37. The timing models differ from A0's through the
 parasitics of the changed routing, so a chip timed with A0's models is
 re-timed with those of the variant that it takes. B3's differ from B2's
 most on the send ports, where the setup constraint of ``xw_tx_ready`` and
 ``xe_tx_ready`` falls by up to 1.04 ns at the slow corner, their hold
 constraint moves by up to 0.22 ns and the clock-to-output of
 ``xw_tx_valid`` and ``xe_tx_valid`` rises by up to 0.27 ns, against at
-most 53 ps in every other table (run r36).
+most 53 ps in every other table (run r36). B4's differ from B3's by at
+most 45 ps at the slow corner and 13 ps at the fast one, most in the
+clock-to-output of ``xe_tx_data`` (run r37).
 
 10 Fill and Density
 ===================

@@ -931,7 +931,8 @@ edges listed, not at every word of a set.
 The sign-off's mutant check of the release run r30 left four survivors in
 revision A0, and the B0 variants draw the same four from their patched
 sources. The B2 variants draw a fifth in run r34 (99 of the control draw),
-which the other revisions do not draw. Each is answered as listed below, either by a test that fails with
+which A0, B0 and B1 do not draw. The B3 and B4 variants leave 2, 6, 90 and
+99 (runs r36 and r37). Each is answered as listed below, either by a test that fails with
 the mutant in and passes without it, or by the argument that no test of the
 block's function can tell it from the design.
 

@@ -143,3 +143,35 @@ avezzano_tmo_b3_flag,setup_slack_ns,0.048031
 avezzano_tmo_b3_flag,synth_cells,102978
 avezzano_tmo_b3_flag,timed_endpoints,29736
 avezzano_tmo_b3_flag,wire_length_um,3.72269e+06
+avezzano_tmo_b4,bench_cycles,412423
+avezzano_tmo_b4,bench_latency_cycles,20
+avezzano_tmo_b4,bench_pixels_per_cycle,1
+avezzano_tmo_b4,cell_area_um2,1.00567e+06
+avezzano_tmo_b4,core_area_um2,3.28013e+06
+avezzano_tmo_b4,die_area_um2,3.36139e+06
+avezzano_tmo_b4,excepted_endpoints,2322
+avezzano_tmo_b4,exceptions,15
+avezzano_tmo_b4,hold_slack_ns,0.036506
+avezzano_tmo_b4,max_delays_ns,47.518
+avezzano_tmo_b4,period_ns,7.518
+avezzano_tmo_b4,power_mw,20.5924
+avezzano_tmo_b4,setup_slack_ns,0.044558
+avezzano_tmo_b4,synth_cells,103275
+avezzano_tmo_b4,timed_endpoints,29738
+avezzano_tmo_b4,wire_length_um,3.73073e+06
+avezzano_tmo_b4_flag,bench_cycles,412423
+avezzano_tmo_b4_flag,bench_latency_cycles,20
+avezzano_tmo_b4_flag,bench_pixels_per_cycle,1
+avezzano_tmo_b4_flag,cell_area_um2,1.00567e+06
+avezzano_tmo_b4_flag,core_area_um2,3.28013e+06
+avezzano_tmo_b4_flag,die_area_um2,3.36139e+06
+avezzano_tmo_b4_flag,excepted_endpoints,2322
+avezzano_tmo_b4_flag,exceptions,15
+avezzano_tmo_b4_flag,hold_slack_ns,0.03651
+avezzano_tmo_b4_flag,max_delays_ns,47.518
+avezzano_tmo_b4_flag,period_ns,7.518
+avezzano_tmo_b4_flag,power_mw,20.5897
+avezzano_tmo_b4_flag,setup_slack_ns,0.044583
+avezzano_tmo_b4_flag,synth_cells,102892
+avezzano_tmo_b4_flag,timed_endpoints,29736
+avezzano_tmo_b4_flag,wire_length_um,3.72286e+06

@@ -9,7 +9,7 @@ east tiles, passes it through a 9x9x9 3D LUT by tetrahedral interpolation, and
 sends 30-bit RGB to the output formatter. A register ring on its own clock loads
 the tables and reads status. The block is closed flat in IHP SG13G2 at 133 MHz
 with 14 SRAMs, as revision A0 with spare cells, respun in metal only as B0,
-B1, B2 and B3. A chip takes revision B3 (integration notes, section 9).
+B1, B2, B3 and B4. A chip takes revision B4 (integration notes, section 9).
 
 ![Placed and routed layout of A0, run r36](runs/routed.png)
 
@@ -47,10 +47,35 @@ database.
 | b2_flag | SIGNOFF PASS, 31 checks | +0.051 | +0.039 | 0.136% | 29 of 30, 18 of 20 | pass | pass |
 | b3 | SIGNOFF PASS, 31 checks | +0.048 | +0.038 | 0.135% | 28 of 30, 18 of 20 | pass | pass |
 | b3_flag | SIGNOFF PASS, 31 checks | +0.048 | +0.038 | 0.135% | 28 of 30, 18 of 20 | pass | pass |
+| b4 (r37) | SIGNOFF PASS, 31 checks | +0.045 | +0.037 | 0.136% | 28 of 30, 18 of 20 | not finished in r37 | 11 of 15 pass, 4 not finished in r37 |
+| b4_flag (r37) | SIGNOFF PASS, 31 checks | +0.045 | +0.037 | 0.135% | 28 of 30, 18 of 20 | not finished in r37 | 11 of 15 pass, 4 not finished in r37 |
 
 The own checks are those that `make signoff` runs for each revision (test
 plan, section 5), the GDS antenna check among them. A0's two wall runs
-fail on the link fault R24, as listed below.
+fail on the link fault R24, as listed below. Revision B4 was laid out later,
+in run r37 (`runs/r37_b4.rst`), on the B3 databases of run r36, in the same
+steps, with its figures from `runs/r37_b4_signoff.txt` and
+`runs/r37_b4_flag_signoff.txt`.
+
+Revision B4 clears each link's `recv_open` in every cycle in which the
+link is disabled (change 6), because in A0 to B3 a disable and enable of
+CONTROL that no received word crosses leave a partial set open, and the
+data words after the enable complete it. The set is then counted in
+LINK_WEST or LINK_EAST, and the next frame maps its seam pixels with the
+discarded words (design review R33). It is laid out on each B3 variant
+from one spare mux per link, `b4` on `b3` and `b4_flag` on `b3_flag`
+(specification, section 9.8). The mux takes its select from the buffered
+copy of the inverted link enable nearest to it, because the register's own
+net, routed again with the new pin, broke the antenna rule. The B4
+testbench's `link_disable` run (`make test-link-disable-check`, in `make
+ci`) fails on the RTL of A0 and of b3 with `LINK_WEST reads 0100` and
+`LINK_EAST reads 0100` and passes on b4. Its sign-off plays that case after
+the late-set case in one run, since the sign-off takes twelve runs at most.
+In run r37 the worst path through each new mux keeps at least +1.125 ns of
+setup and +0.960 ns of hold at the slow corner, and the sign-off's worst
+setup path is B3's, 3 ps slower.
+
+![B4 variant b4: the two spare muxes of change 6 (red) and lines to their loads, run r37](runs/routed_b4.png)
 
 Revision B3 lets only `tx_valid` read `tx_ready` on each link's send port
 (change 5), because in A0 to B2 a neighbour's core reset that clears
@@ -69,8 +94,8 @@ east send; with mutant 20 in, the patched check still fails (run r35). In
 run r36 it uses the same four spares as in r35, and its new gates keep at
 least +0.340 ns of setup and +0.491 ns of hold at the slow corner. The
 timing models of the send ports change against B2's, most in the `tx_ready`
-setup and the `tx_valid` clock-to-output, so a chip is re-timed with B3's
-views.
+setup and the `tx_valid` clock-to-output, so a chip is re-timed with the
+views of the revision that it takes.
 
 ![B3 variant b3: the four spare cells of change 5 (red) and lines to their loads, run r36](runs/routed_b3.png)
 
@@ -115,7 +140,7 @@ Release 1.1 is run r33 (`runs/r33_release.rst`), `make signoff
 SIGNOFF_ARGS=--release` in one command on a clean checkout of df8d380,
 which signed off A0, B0 and B1 in 3 h 21 min. Its layouts predate the SRAM
 diodes and break the antenna rule at SRAM inputs (R32), so the layouts of
-r36 replace them. No release run has built the r36 layouts, or B2 and B3
+r36 replace them. No release run has built the r36 layouts, or B2, B3 and B4
 at all, so release 1.1 stays the last release.
 
 **Listed miss.** A0 and both B0 variants are released with the link fault
@@ -191,11 +216,13 @@ SIGNOFF PASS signs the block off.
 
 This runs the model checks and the curve generator's unit test, the
 four-state reset simulation, the wall of four tiles on the RTL of A0 with
-the link fix and on the RTL of both B1 and both B3 variants, the B1
-testbench's held-send case on the RTL of A0, b0 and b1, the core reset split
+the link fix and on the RTL of both B1 and both B4 variants, the B1
+testbench's held-send case on the RTL of A0, b0 and b1, the B4 testbench's
+link-disable case on the RTL of A0, b3 and b4 and the B4 cases against
+their generator, the core reset split
 bench on the ring bridge of B2 and, as its bad input, of A0, the link split
 bench on the exchange link of B3 and, as its bad input, of A0, the
-comparison of the B1, B2 and B3 abstracts and pin tables with A0's, the
+comparison of the B1 to B4 abstracts and pin tables with A0's, the
 sign-off's lock, design, bench, coverage and mutant checks, the flow through
 placement, the reserved-logic netlist check, the scan shift simulation
 through every chain, a check of the placed database for unconstrained
@@ -250,31 +277,29 @@ the sign-off and the own layout checks, for both variants, and
 a bad input (`test-eco-gates-check`, `test-base-layers-check`,
 `test-spares-b0-check`).
 
-Revisions B1 to B3 are built by `make b1-rtl` and `make b1-synth` (or
-`b2-`, `b3-`), and laid out by `make respin-layout RESPIN_VARIANT=b1` (or
-`b1_flag`, `b2`, `b2_flag`, `b3`, `b3_flag`; `make b1-layout`,
-`b2-layout` and `b3-layout` lay out the first variant) on the final
-database of the variant below, with `flow/scripts/b1_eco.tcl`,
-`b2_eco.tcl` or `b3_eco.tcl`, which share the spare queries and routing of
+Revisions B1 to B4 are built by `make b1-rtl` and `make b1-synth` (or
+`b2-`, `b3-`, `b4-`), and laid out by `make respin-layout RESPIN_VARIANT=b1`
+(or `b1_flag`, `b2`, `b2_flag`, `b3`, `b3_flag`, `b4`, `b4_flag`;
+`make b1-layout` to `b4-layout` lay out the first variant) on the final
+database of the variant below, with `flow/scripts/b1_eco.tcl` to
+`b4_eco.tcl`, which share the spare queries and routing of
 `spare_eco.tcl`. Each variant is checked by
 `make check-eco-gates-respin` (the spares used since the variant below,
 all of the revision's change, at most 30), `make check-eco-timing` (worst
 setup and hold path through each new gate at the slow corner),
 `make check-base-layers`, `make check-spares-b0`, the wall
-(`make check-wall-b1`, `check-wall-b2`, `check-wall-b3`,
-`check-wall-netlist-b1`, `check-wall-netlist-b2`, `check-wall-netlist-b3`
-and their `-flag` forms), for B2 the bridge split bench
-(`make check-core-reset-split`), for B3 the link split bench
-(`make check-link-split`), both run by `tests/split_run.sh`, and `signoff
-run signoff/avezzano_tmo_b1.toml` (and `_b1_flag`, `_b2`, `_b2_flag`,
-`_b3`, `_b3_flag`), each with `RESPIN_VARIANT` set. `make signoff-b1`,
-`signoff-b2` and `signoff-b3` run all of them for both variants of a
-revision. The layout stage writes `b1_routing_changes.txt`,
-`b2_routing_changes.txt` or `b3_routing_changes.txt`
-(`scripts/routing_changes.py`), which lists the nets below that the
-revision rewired or that the router routed again. `make layout-png-b1`,
-`layout-png-b2` and `layout-png-b3` draw `runs/routed_b1.png`,
-`runs/routed_b2.png` and `runs/routed_b3.png`.
+(`make check-wall-b1` to `check-wall-b4`, `check-wall-netlist-b1` to
+`check-wall-netlist-b4` and their `-flag` forms), for B2 the bridge split
+bench (`make check-core-reset-split`), for B3 and B4 the link split bench
+(`make check-link-split`, `check-link-split-b4`), both run by
+`tests/split_run.sh`, and `signoff run signoff/avezzano_tmo_b1.toml` (and
+`_b1_flag` to `_b4_flag`), each with `RESPIN_VARIANT` set. `make
+signoff-b1` to `signoff-b4` run all of them for both variants of a
+revision. The layout stage writes `b1_routing_changes.txt` to
+`b4_routing_changes.txt` (`scripts/routing_changes.py`), which lists the
+nets below that the revision rewired or that the router routed again.
+`make layout-png-b1` to `layout-png-b4` draw `runs/routed_b1.png` to
+`runs/routed_b4.png`.
 
 The sign-off runs without the kit's extra DRC rules, as a release of a block
 over 10,000 cells does. The idle-power figures of the sign-off (20.5 mW on
@@ -306,8 +331,14 @@ four data words, not at every word. A core reset of a few core cycles, far
 below the 160 ns that the specification requires, can make the core run a
 pending access a second time in every revision, because the ring side has
 not yet lowered its request (test plan, section 5.5). The split benches
-simulate the ring bridge and the link alone. B2 and B3 have not been through
-a release run.
+simulate the ring bridge and the link alone. B2, B3 and B4 have not been
+through a release run. The B4 testbench's `link_disable` case disables and
+enables both links together, so a write that leaves one link enabled while
+the other's set is discarded is not exercised, and no set is being sent
+during the disable. The guide lift of the metal-only ECOs
+(`flow/scripts/guide_lift.tcl`) drops a net's Metal4 and Metal5 guides, so
+it stops with DRT-0218 on a net that has them, as it did on B4's first
+layout (run r37); B0 to B3 did not meet it.
 
 The sign-off limits plan 62,000 cells, twice the specification's estimate of
 31,000. The synthesized netlist holds 49,723 logic cells, and the
