@@ -138,7 +138,7 @@ The last four, ``check-antenna-gds``, ``check-link-split-b4``,
 twins), were running when the machine of r37 was replaced, and their
 results and the build folder were lost. They ran in run r38
 (``r38_b4_rebuild.rst``), which built the layouts again from an empty
-build folder.
+build folder, and passed on both variants.
 
 6. Not run
 ==========

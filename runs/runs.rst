@@ -52,6 +52,7 @@ r34    B2 on B1         +0.090 [3]  0 [3]       +0.046     n/a              0   
 r35    B3 on B2         +0.086 [3]  0 [3]       +0.046     n/a              0      986,036 um2 cells
 r36    GDS, A0 to B3    +0.048 [3]  0 [3]       +0.038     0                0      1,005,673 um2 cells
 r37    B4 on B3         +0.045 [3]  0 [3]       +0.037     n/a              0      1,005,673 um2 cells
+r38    A0 to B4 again   +0.045 [3]  0 [3]       +0.037     not read         0      1,005,673 um2 cells
 =====  ===============  ==========  ==========  =========  ===============  =====  ==========================
 
 [1] summed over the 20 worst endpoints of each path group only.
@@ -98,4 +99,5 @@ B1, a development run), ``r35_b3.rst`` (with ``r35_b3_signoff.txt`` and
 to ``r36_b3_flag_signoff.txt``; SRAM antenna diodes in A0 and every
 revision laid out again, a development run), ``r37_b4.rst`` (with
 ``r37_b4_signoff.txt`` and ``r37_b4_flag_signoff.txt``; revision B4 on B3,
-a development run).
+a development run), ``r38_b4_rebuild.rst`` (A0 to B4 laid out again, the
+last own checks of B4, a development run).

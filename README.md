@@ -47,15 +47,20 @@ database.
 | b2_flag | SIGNOFF PASS, 31 checks | +0.051 | +0.039 | 0.136% | 29 of 30, 18 of 20 | pass | pass |
 | b3 | SIGNOFF PASS, 31 checks | +0.048 | +0.038 | 0.135% | 28 of 30, 18 of 20 | pass | pass |
 | b3_flag | SIGNOFF PASS, 31 checks | +0.048 | +0.038 | 0.135% | 28 of 30, 18 of 20 | pass | pass |
-| b4 (r37) | SIGNOFF PASS, 31 checks | +0.045 | +0.037 | 0.136% | 28 of 30, 18 of 20 | not finished in r37 | 11 of 15 pass, 4 not finished in r37 |
-| b4_flag (r37) | SIGNOFF PASS, 31 checks | +0.045 | +0.037 | 0.135% | 28 of 30, 18 of 20 | not finished in r37 | 11 of 15 pass, 4 not finished in r37 |
+| b4 (r37) | SIGNOFF PASS, 31 checks | +0.045 | +0.037 | 0.136% | 28 of 30, 18 of 20 | pass (r38) | pass (r37 and r38) |
+| b4_flag (r37) | SIGNOFF PASS, 31 checks | +0.045 | +0.037 | 0.135% | 28 of 30, 18 of 20 | pass (r38) | pass (r37 and r38) |
 
 The own checks are those that `make signoff` runs for each revision (test
 plan, section 5), the GDS antenna check among them. A0's two wall runs
 fail on the link fault R24, as listed below. Revision B4 was laid out later,
 in run r37 (`runs/r37_b4.rst`), on the B3 databases of run r36, in the same
 steps, with its figures from `runs/r37_b4_signoff.txt` and
-`runs/r37_b4_flag_signoff.txt`.
+`runs/r37_b4_flag_signoff.txt`. Four of its own checks were lost with the
+machine of r37, and run r38 (`runs/r38_b4_rebuild.rst`) laid A0 to B4 out
+again from an empty build folder and ran them: the GDS antenna check (32
+rules, no marker), the link split bench and the wall on the RTL and on the
+final netlist pass on both variants, and b4's sign-off, run again, reads
+SIGNOFF PASS with all 18 figures equal to those that r37 recorded.
 
 Revision B4 clears each link's `recv_open` in every cycle in which the
 link is disabled (change 6), because in A0 to B3 a disable and enable of
@@ -234,8 +239,8 @@ lists them), as is the exit rule of `make signoff`
 (`test-signoff-verdict-check`), and the GDS antenna check's bad input
 (`test-antenna-gds-check`). The bad inputs of the other checks that only
 `make signoff` runs are run there. `.ci/run` installs what it needs and
-calls it. A clean run took 34.2 minutes on commit f72fef7, with an empty
-HOME and the sign-offs of run r36 running beside it, and 25.7 minutes alone
+calls it. A clean run took 36.3 minutes on commit d2c647f, with an empty
+HOME and A0's layout of run r38 running beside it, and 25.7 minutes alone
 on the machine on commit 3a016ec.
 
 Further checks of the project: `python3 model/check_model.py` (model
